@@ -1,0 +1,192 @@
+VROB design review
+==================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults that they could show. A second review of the
+plan gave further cases. The specification work added its own. The table keeps
+each failing case, its severity, the fix or the reason for none, and the bench
+run (``+test=NAME``), model or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One-group entries with four old tags retire at two per cycle while
+       release returns two tags per cycle, so slots are reallocated before
+       their tags leave and registers leak or are freed twice.
+     - high
+     - A slot is free again only when it has retired and returned every tag.
+       Release has its own pointer. Tag 0 of each entry is kept in flops.
+     - ``short``, ``window`` (bursts after a head stall, every tag released
+       exactly once); messages model (ownership)
+   * - R2
+     - An eight-tag entry releasable a cycle before the next one makes the
+       next wait behind its tags, eight cycles after its report.
+     - high
+     - The bound is defined on tag 0 of the entry that the report made
+       releasable, and a release slot is reserved for it.
+     - ``workload`` figure ``report_to_release_cycles``, the bound asserted in
+       every run, ``window`` (a report that makes eight entries releasable)
+   * - R3
+     - A store counted at dispatch and discarded by a flush is never
+       acknowledged, so the next fence waits for ever.
+     - high
+     - A store is counted when its group 0 commits, or when it faults in
+       group 0 with vstart above 0. A flush never changes the count.
+     - ``fence`` (fault and flush between a committed store and a fence);
+       messages model (order, deadlock)
+   * - R4
+     - A reset of one domain alone leaves the other's handshake level set,
+       so a ring request is lost or run twice.
+     - high
+     - Four-phase handshake. Each half returns to idle when it sees the
+       other in reset and leaves reset only when the other is idle.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - R5
+     - An entry dispatched into the window range is prefetched in the cycle
+       its rows are written and takes the previous occupant's data.
+     - high
+     - Such an entry takes its fields and tags from the dispatch register and
+       the per-entry flops.
+     - ``window`` (single instructions into an empty unit with reused
+       entries); pipeline model (stale row)
+   * - R6
+     - Two reports to a fresh entry in consecutive cycles both see the fresh
+       flag, and the second whole-row write loses the first. A later fault in
+       a higher group overwrites the record of a lower one.
+     - medium
+     - The fresh flag and the lowest faulting group are updated or forwarded
+       in the cycle that reads them. The fault-record macro is one more bank.
+     - ``conflict``; pipeline model (lost report, wrong vstart)
+   * - R7
+     - A refill address that depends on this cycle's commit decision does
+       not fit the cycle, and a registered one fetches a stale pair.
+     - medium
+     - A refill queue is filled from a registered read pointer that runs
+       ahead of the window.
+     - ``workload``, ``short``; pipeline model (queue); placed timing
+   * - R8
+     - Without faults the fault-record macro is never written in the power
+       virus, so every macro cannot write each cycle.
+     - medium
+     - The precise merge reads the fault record every cycle. The IR analysis
+       charges every macro its full-rate power.
+     - ``workload`` activity; IR run
+   * - R9
+     - Two short entries cannot retire together if their destinations share
+       one payload read port.
+     - medium
+     - Destination and class come from per-entry flops.
+     - ``short`` (two retirements per cycle)
+   * - R10
+     - Bumps placed from the corner leave pads off the die and a corner far
+       from the nearest VSS bump.
+     - medium
+     - The bump lattice is centred on the die by the grid script.
+     - IR run with the sources listed in its record
+   * - R11
+     - The macros draw about 40% of the power on 13% of the area, and a stock
+       M5 pitch gives each macro one or two straps.
+     - medium
+     - The macro row gets its own grid and a bump of each rail near each
+       macro group.
+     - early IR map on the placed design; final IR run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A store that faults at element 3 of group 0 commits no group, so it is
+       never counted, and elements 0 to 2 are never performed.
+     - high
+     - The elements below vstart count as performed. A store is counted when
+       it faults in group 0 with vstart above 0.
+     - ``fence`` (store faulting in group 0 above and at element 0)
+   * - S2
+     - A core reset alone drops an accepted ring request, and the requester
+       waits for ever.
+     - high
+     - The ring half returns an error response when the core is reset under
+       an accepted request. Only a ring reset drops a request.
+     - ``reset_core`` (core reset in each cycle of a ring transfer)
+   * - S3
+     - A store with vl 0 has no group, is counted at retirement, and is never
+       acknowledged, so the next fence hangs.
+     - high
+     - A store with no groups is never counted.
+     - ``fence`` (store with vl 0 before a fence)
+   * - S4
+     - A fence with no groups cannot hold a younger store by the group rule,
+       so the store commits past it.
+     - high
+     - No group of a younger entry commits while an older fence or ordered
+       store waits.
+     - ``fence`` (fence with no groups before a store)
+   * - S5
+     - The count of unacknowledged stores has no bound and wraps.
+     - medium
+     - The count is limited to 63, and a store's group 0 waits while the
+       count has no room.
+     - ``fence`` (64 stores with acknowledges held back)
+   * - S6
+     - Two entries made releasable in one cycle share one reserved slot, and
+       the second misses the bound behind the backlog.
+     - medium
+     - Each entry made releasable by a report takes a slot for its tag 0.
+       Reports touch at most one even and one odd entry per cycle, so two
+       slots always suffice.
+     - ``window`` (an even and an odd entry finished in one cycle with older
+       tags waiting)
+
+Specification work
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The bound of the plan names tag 0 of the oldest entry that a report
+       made releasable. That entry may have no old tags, or lie outside the
+       window, where nothing is releasable.
+     - medium
+     - The bound applies per report to the entry that the report completed,
+       when that entry has a tag and is releasable at once.
+     - every run (bound assertion)
+   * - P2
+     - A dispatch in the cycle of ``scalar_flush`` is younger than the fault,
+       and the plan does not say whether it is kept.
+     - low
+     - ``dispatch_ready`` is low while a fault is reported, so no dispatch
+       meets a flush.
+     - ``fault``
+   * - P3
+     - An acknowledge that arrives when no store is counted would underflow
+       the count.
+     - low
+     - It is ignored.
+     - ``fence``

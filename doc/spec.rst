@@ -1,0 +1,279 @@
+VROB specification
+==================
+
+The VROB is the element-group reorder and commit unit of one vector core. It
+sits between rename and the eight vector lanes, holds 128 instructions of up to
+64 element groups each, and commits up to eight groups per cycle in program
+order. It returns old physical registers to rename, holds fences and ordered
+stores until older stores are acknowledged, and reports a precise fault state
+to the scalar core. It is one flat block in ASAP7, clocked at 0.9 GHz
+(1.111 ns), with eight register-file macros.
+
+What is seen at the ports and in the control registers is specified in the
+companion document, *VROB interface*. This document is the plan: units,
+memories, clocks, resets, scan, floorplan, power grid and the sizes and margins
+that follow from them. The micro-architecture of each unit is described in
+*VROB micro-architecture*.
+
+Names
+-----
+
+==================================  ============================================
+item                                name
+==================================  ============================================
+sign-off level (one, flat)          ``vrob``, limits in ``signoff/vrob.limits.toml``
+clocks (SDC name equals the port)   ``core_clk`` 1.111 ns, ``ring_clk`` 5.0 ns
+resets                              ``core_rst_n``, ``ring_rst_n``
+modes                               ``func``, ``shift``
+sizing parameter                    ``WINDOW_DEPTH``, head-window entries
+throughput and latency figures      ``commit_groups_per_cycle``, ``report_to_release_cycles``
+==================================  ============================================
+
+Units and data flow
+-------------------
+
+Rename writes each instruction into the entry at the tail. The lanes report
+element groups, the coalescer merges them into done and fault vectors, and the
+head window keeps the rows of the oldest entries in flops so that commit and
+release can be decided in one cycle.
+
+=================  =====================  =====================================
+unit               module                 job
+=================  =====================  =====================================
+allocator          ``vrob_alloc``         tail pointer, per-entry status flops,
+                                          payload and old-tag writes
+lane input         ``vrob_lane_buffer``   lane input register and two-entry skid
+                                          buffer, one per lane
+coalescer          ``vrob_coalesce``      merges the reports for one even and one
+                                          odd entry into one masked write per bank
+head window        ``vrob_window``        done and fault rows of the
+                                          ``WINDOW_DEPTH`` oldest entries, fed by
+                                          a refill queue
+commit             ``vrob_commit``        one-cycle decision over the head and the
+                                          next entry
+release            ``vrob_release``       release pointer, old-tag prefetch, two
+                                          tags per cycle
+precise merge      ``vrob_precise``       vstart, cause and payload of a faulting
+                                          head, flush
+ordering           ``vrob_order``         store count, fence and ordered-store hold
+ring port          ``vrob_ring``          control registers, crossing to
+                                          ``core_clk``
+wrappers           ``vrob_sram_64x64``,   macros, clock gate, synchronizers
+                   ``vrob_sram_128x64``,
+                   ``vrob_clock_gate``,
+                   ``vrob_sync``,
+                   ``vrob_reset_sync``
+=================  =====================  =====================================
+
+Commit rule
+~~~~~~~~~~~
+
+A group of an entry commits once it is done, every older entry has committed
+that group and can no longer fault, and every older fence or ordered store has
+been allowed to commit. Within an entry, groups commit in order, and commit
+stops at a faulting group. The decision takes exactly one cycle, because the
+next window depends on it. At most eight groups commit per cycle, over the head
+and the entry after it, which have opposite parity. A 64-group instruction
+therefore retires in eight cycles, and instructions of up to four groups retire
+two per cycle. The entry after the head commits only in a cycle in which the
+head retires. This gives the same retirement rate as the full rule and keeps
+the decision to two entries.
+
+Release rule and the latency bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The old tags of an entry are returned once that entry and every older entry can
+no longer fault, so release runs up to ``WINDOW_DEPTH`` entries ahead of the
+head. Tag 0 of each entry is kept in flops, and tags 1 to 7 are read from the
+old-tag macro by a prefetch that follows the release pointer. Each cycle, every
+entry that a report has just made releasable (at most one even and one odd)
+takes a release slot for its tag 0. The slots left over drain the remaining
+tags oldest first. An entry's slot is free again only when it has retired and
+returned every tag.
+
+A report reaches the release pins in five cycles, which leaves two cycles in
+hand against the bound of seven:
+
+=====  ===================================================================
+cycle  stage
+=====  ===================================================================
+0      report at the lane pins, captured in the lane input register
+1      coalesce: decode, merge per entry, select banks, match the window
+2      window row update, masked bank write
+3      can-no-longer-fault per entry and its prefix over the window
+4      release slot arbitration, release register
+5      output register, tag at the release pins
+=====  ===================================================================
+
+The reserved slots make the bound independent of the release backlog and of
+the window depth. A report to an entry outside the window makes no entry
+releasable, and the bound does not apply to it.
+
+Stores and fences
+~~~~~~~~~~~~~~~~~
+
+The ordering unit keeps a 6-bit count of stores that the memory unit has still
+to acknowledge, with a limit of 63. A store is counted when its group 0
+commits, or when its fault in group 0 is reported with a vstart above 0,
+because only then does the memory unit perform some of its elements. A store
+with no groups is never counted, so it never waits for an acknowledge. Counting
+at group 0 rather than at retirement gives the same total and lets the count
+be checked against its limit in the cycle that adds to it. A fence retires, and
+an ordered store commits its group 0, only as the head with the count at zero,
+and no younger entry commits while either waits. A flush never changes the
+count, so a discarded store is never waited for and a committed store is still
+waited for after a trap.
+
+Faults and flush
+~~~~~~~~~~~~~~~~
+
+The precise merge reads the head's fault record and payload every cycle. When
+commit stops at the head's lowest faulting group, it presents the entry, pc,
+vl, vtype, vstart and cause, and holds them until ``scalar_flush``. The
+elements below vstart of the faulting group count as performed, so a store that
+faults in group 0 above element 0 is counted. The flush discards the faulting
+entry and every younger entry. Entries that retired before the fault keep their
+release state.
+
+Memories
+--------
+
+All memories are ``fakeregfile`` macros of the ASAP7 platform. Each has one
+read port and one masked write port, both clocked by ``core_clk``. Read data
+appears 218 ps after the read clock on a typical-only view, which is derated by
+10% at sign-off. A read and a write of one row at the same edge return the old
+data. The models are the project's own, because the platform's have other
+ports.
+
+=================================  ==================  =====  ===================  ==================
+memory                             macro               count  written by           read by
+=================================  ==================  =====  ===================  ==================
+done vectors, even and odd entry   fakeregfile_64x64   2      coalescer            window refill
+fault vectors, even and odd entry  fakeregfile_64x64   2      coalescer            window refill
+payload (pc, vl, vtype)            fakeregfile_128x64  2      allocator            precise merge
+old physical tags 1 to 7           fakeregfile_128x64  1      allocator            release prefetch
+fault records (element, cause)     fakeregfile_128x64  1      coalescer            precise merge
+=================================  ==================  =====  ===================  ==================
+
+Rows are never cleared. The allocator sets a fresh-row flag at dispatch. The
+first write to a fresh row writes the whole row, and a refill read of a fresh
+row returns zeros. The flag is cleared in the cycle in which the coalescer
+decides the whole-row write, so a report in the next cycle makes a masked
+write. The window and the refill queue take every write to a row that is being
+read or is queued. An entry that enters the window within two cycles of its
+dispatch takes its commit fields and tags from the dispatch register and the
+per-entry flops, never from a row written in the same cycle.
+
+Clocks, resets and test
+-----------------------
+
+============  ========  =======  ===================================================
+clock         period    mode     what it clocks
+============  ========  =======  ===================================================
+core_clk      1.111 ns  func     everything but the ring half of the ring port
+ring_clk      5.0 ns    func     the ring half of the ring port, asynchronous
+both          10 ns     shift    every scan chain, at 100 MHz
+============  ========  =======  ===================================================
+
+Clock gates (``ICGx1``, test enable on ``scan_en``) gate the window rows, the
+per-entry status and idle pipeline stages. The macro clock pins are taken off
+the tree before clock tree synthesis and hung on the register tree afterwards,
+so that macros and flops are balanced.
+
+Each reset pin feeds a two-flop chain in its own domain, and the chain's output
+is used as a synchronous reset. Scan flops in ASAP7 have no asynchronous reset,
+so assertion is synchronous too. The ring crossing is a four-phase handshake
+with two-flop synchronizers on the request, acknowledge and in-reset levels,
+and held data. The minimum length of each reset is given in *VROB interface*,
+Resets. It is set by the slower clock: the other domain must sample the
+in-reset bit through its synchronizer, which takes up to three of its cycles,
+so 20 ns covers four ``ring_clk`` cycles and eighteen ``core_clk`` cycles.
+
+Full scan replaces every flop. ASAP7's scan flop (``SDFH``) has only an
+inverted output, so the chains invert. Seven chains run on ``core_clk`` and one
+on ``ring_clk``, so no chain mixes clocks, and no chain ends on the first stage
+of a synchronizer. The project's own database script swaps and stitches the
+flops, because the flow's ``scan_replace`` fails on ASAP7.
+
+Timing budgets
+--------------
+
+The budgets below follow from the targets of the requirements. Port delays
+count from the mean clock arrival at the registers.
+
+==========================  ==========  ===========================================
+path                        budget      inside the block
+==========================  ==========  ===========================================
+register to register        1111 ps     1081 ps after 30 ps setup uncertainty
+dispatch input              500 ps      581 ps to the input register
+lane input                  610 ps      471 ps to the input register
+store acknowledge, flush    550 ps      531 ps to the input register
+release, commit output      450 ps      631 ps from the clock to the pin
+precise state output        550 ps      531 ps from the clock to the pin
+ring port, in and out       2000 ps     2970 ps on ``ring_clk``
+macro read to register      1081 ps     841 ps after the 240 ps derated read
+scan shift, every port      3000 ps     6970 ps at 100 MHz
+==========================  ==========  ===========================================
+
+Every port is registered right behind the pin, so the lane inputs, with the
+smallest budget, see only the pin buffer, the wire and the input flop.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 at 54% utilization. Utilization is the
+area of standard cells (without fill, decap and taps) and macros over the core
+area, measured by the project's own floorplan check. The macros take
+4 x 234 + 4 x 281 = 2,060 um2. The outline is fixed at RTL freeze from the
+measured area. Until then the flow derives it from the synthesized area, as
+*VROB physical flow* describes.
+
+The data flow runs from the north edge down and back. The coalescer and the
+head window sit under the lane pins, commit in the middle of the north band,
+and the allocator and release arbitration under the rename pins. The eight
+macros stand in one row along the south edge, flush with the core edge: the
+four 64x64 banks under the lane half and the four 128x64 macros under the
+rename half. Each pair stands back to back (R0 and MY) with its pins facing a
+channel of logic, and soft blockages keep the channel mouths open. The precise
+merge, ordering logic and ring port sit in the south-west, near their pins. The
+north pin order is given in *VROB interface*, Pin order.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2
+rails, M5 straps (also over the macros' M4 supply pins), M6 and M7 straps, and
+a wide M8 and M9 mesh. Bumps at 50 um pitch, alternating VDD and VSS in a
+checkerboard, lie over the block and feed M9. The lattice is centred on the
+die: with a die of W x H um and nx x ny bumps, the first centre is at
+((W - 50(nx - 1))/2, (H - 50(ny - 1))/2), and every 20 um pad lies inside the
+die, so nx = floor((W - 20)/50) + 1 and ny = floor((H - 20)/50) + 1. A die of
+180 x 90 um carries 4 x 2 bumps, and 170 x 70 um is the smallest outline that
+keeps them.
+
+The requirement is a static drop of 3% per rail at 1.25 times the power-virus
+power. Static drop is proportional to current, so the sign-off limit is 2.4%
+at the power-virus power itself. The power virus is the bench run
+``+test=workload``. The macros have no characterized power and are charged
+1.2 mW per 64x64 and 2.0 mW per 128x64, as estimates, so the macro row draws
+12.8 mW. At 0.7 V and 1.25 times that power a 128x64 macro draws 3.6 mA, which
+sets the size of its vias. The macro row gets its own grid (M5 at 2 um pitch or
+less over the macros' M4 pins), because it draws far more power per area than
+the logic.
+
+Sizing
+------
+
+The requirements estimate about 48,000 instances before scan at a window depth
+of 8, with 4 to 16 accepted after trial synthesis. The depth sets how far
+release runs ahead of the head, not the commit rate. The cell counts by module
+and the chosen depth are recorded in the run table under ``runs/``.
+
+Verification
+------------
+
+The testbench is written from *VROB interface* alone and checks the design
+against its own reference model. Its runs and figures are described in
+*VROB testbench*. The message and pipeline protocols are model-checked with
+Murphi, as *VROB protocol models* describes. Each finding of the design review
+has its bench case or run, listed in *VROB design review*.
