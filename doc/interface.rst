@@ -343,8 +343,8 @@ synchronized in-reset bit and returns its own half of the crossing to idle.
 ============  =============================================  ==================
 reset         what it clears                                 minimum length
 ============  =============================================  ==================
-core_rst_n    every entry, the store count, the window,      20 ns: 18 core_clk
-              the pipelines, ``CONTROL`` and the counters    and 4 ring_clk cycles
+core_rst_n    every entry, the store count, the window,      30 ns: 27 core_clk
+              the pipelines, ``CONTROL`` and the counters    and 6 ring_clk cycles
 ring_rst_n    the ring port's request, response and          20 ns: 4 ring_clk
               handshake state                                and 18 core_clk cycles
 ============  =============================================  ==================
@@ -353,8 +353,8 @@ While a reset is applied and until its domain has left reset, no port accepts
 a transfer behind it: ``dispatch_ready`` and ``lane_ready`` stay low during a
 core reset, and ``ring_req_ready`` stays low during either reset. Outputs
 ``commit_valid``, ``release_valid`` and ``scalar_valid`` are low from at most 3
-core cycles after ``core_rst_n`` falls until after it rises, and
-``ring_rsp_valid`` likewise on ``ring_clk`` for ``ring_rst_n``. After
+core cycles after ``core_rst_n`` falls until after it rises, and ``ring_rsp_valid`` is low
+from at most 4 ring cycles after ``ring_rst_n`` falls until after it rises. After
 ``core_rst_n`` rises, ``dispatch_ready`` and ``lane_ready`` rise within 8 core
 cycles; after either reset rises, ``ring_req_ready`` rises within 8 ring cycles.
 A transfer offered in the first cycle after a reset ends is held by its sender
@@ -365,7 +365,15 @@ store count. A ring request that was accepted and not yet answered gets an
 error response once the core is in reset, unless ``ring_rst_n`` is asserted
 too, and ``ring_req_ready`` stays low until the core has left reset. A ring
 reset alone drops a request in flight without a response, and the core side
-of the crossing returns to idle.
+of the crossing returns to idle. A write dropped so may or may
+not have taken effect, and a request answered with an error because of a core
+reset may have been performed before the reset cleared the registers.
+
+The core reset must last until the ring half has seen the core's in-reset bit
+and lowered ``ring_req_ready``: up to three core cycles through the reset
+synchronizer and the in-reset register, then up to three ring cycles through
+the synchronizer and one for the registered ready, 24.4 ns in the worst case.
+The minimum of 30 ns leaves a ring cycle in hand.
 
 Where requests meet
 -------------------

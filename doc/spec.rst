@@ -185,9 +185,10 @@ is used as a synchronous reset. Scan flops in ASAP7 have no asynchronous reset,
 so assertion is synchronous too. The ring crossing is a four-phase handshake
 with two-flop synchronizers on the request, acknowledge and in-reset levels,
 and held data. The minimum length of each reset is given in *VROB interface*,
-Resets. It is set by the slower clock: the other domain must sample the
-in-reset bit through its synchronizer, which takes up to three of its cycles,
-so 20 ns covers four ``ring_clk`` cycles and eighteen ``core_clk`` cycles.
+Resets. It is set by the slower clock, because the other domain must sample
+the in-reset bit through its synchronizer. The ring reset needs two ring
+cycles and is given 20 ns. The core reset must outlast the path to the ring
+half's registered ready, 24.4 ns at worst, and is given 30 ns.
 
 Full scan replaces every flop. ASAP7's scan flop (``SDFH``) has only an
 inverted output, so the chains invert. Seven chains run on ``core_clk`` and one
