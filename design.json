@@ -6,9 +6,12 @@
     "rtl/vrob_clock_gate.v",
     "rtl/vrob_sram_64x64.v",
     "rtl/vrob_sram_128x64.v",
+    "rtl/vrob_ring_port.v",
+    "rtl/vrob_ring_regs.v",
     "rtl/vrob_ring.v",
     "rtl/vrob_lane_buffer.v",
     "rtl/vrob_coalesce.v",
+    "rtl/vrob_refill.v",
     "rtl/vrob_window.v",
     "rtl/vrob_commit.v",
     "rtl/vrob_release.v",
@@ -19,24 +22,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vrob_tb",
-    "files": ["tb/vrob_model.sv", "tb/vrob_tb.sv"],
+    "files": [
+      "tb/vrob_model.sv",
+      "tb/vrob_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/vrob_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/vrob_func.sdc", "flow/vrob_shift.sdc"]},
-  "goal": {"figure": "bench_commit_groups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/vrob_func.sdc",
+      "flow/vrob_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_commit_groups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,348 @@
+VROB micro-architecture
+=======================
+
+This note describes how the RTL implements the behaviour given in *VROB
+interface*. It records the pipeline, the bypasses, the queue depth, the
+priorities and the state of each unit, with the reason for each choice, so
+that you can read the RTL and judge a change against it. The plan and the
+port behaviour are in *VROB specification* and *VROB interface*, and are not
+repeated here.
+
+Every unit runs on ``core_clk`` and uses the synchronous reset from the core
+reset synchronizer. Pointers into the 128 entries are 8 bits wide, the
+top bit being a wrap bit, so that ages can be compared by subtraction.
+
+Report pipeline
+---------------
+
+A lane report reaches the release pins in five cycles. Cycle 0 is the cycle
+in which the report is at the lane pins.
+
+=====  ====================================================  ==============================
+cycle  work                                                  register at the end
+=====  ====================================================  ==============================
+0      report at the pins                                    lane input register
+1      pick one even and one odd entry, merge the lanes,     coalescer write stage
+       pick one fault, read the fresh flags
+2      masked write to the done and fault banks, OR into     window row, queue row,
+       the window row, the queue row or the read in          bank row, fault record
+       flight, fault record write if the group is lower
+3      can-no-longer-fault per slot, prefix from the head,   release prefix, report-made
+       entries made releasable by the reports of cycle 2    entries with their tag 0
+4      release slot arbitration                              release output register
+5      tag at the release pins
+=====  ====================================================  ==============================
+
+Simulation at window depths 4, 8 and 16 measured five cycles for every report
+that makes an entry releasable, so two cycles remain in hand against the bound
+of seven. They are kept for a register that placed timing may need.
+
+Lane input
+----------
+
+Each lane has its own ``vrob_lane_buffer``. The input register takes the pins
+every cycle without logic in front of it, together with the ``lane_ready``
+value that was shown, so a report is live only if ready was high when it
+arrived. Behind it is a two-entry skid buffer. The coalescer sees the oldest
+report of the lane: the skid head if the skid is not empty, otherwise the
+input register.
+
+``lane_ready`` is a flop, and it is high only when the skid buffer will be
+empty after this cycle. A report accepted in the last cycle with ready high is
+in the input register while ready falls, and may be stalled there, so the
+buffer must still have room for it and for the one behind it. Two entries
+cover exactly this case. Under the workload no lane is stalled, so ready stays
+high.
+
+Coalescer
+---------
+
+The coalescer picks one even and one odd entry per cycle. For each parity the
+lane nearest a rotating pointer wins, and every lane that reports the same
+entry is merged into one 64-bit group mask. The pointer advances by one lane
+every cycle, so each lane is first in priority once in eight cycles, and a
+lane at the front of priority is always taken. A report therefore waits at
+most eight cycles for its turn, and the report behind it in the skid buffer at
+most eight more, which gives the 16-cycle bound of the interface.
+
+Among the merged lanes at most one faulting report is taken, again the one
+nearest the pointer. The other faulting lanes stall. The group mask of the
+clean reports is registered, while the faulting report is registered as its
+entry, group, element and cause, and is decoded into the masks in cycle 2.
+This keeps the 64-bit decode of the fault off the cycle-1 path.
+
+Fresh rows and the fault record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coalescer reads the fresh flag of each picked entry in cycle 1 and clears
+it at the end of that cycle. The write stage then writes the whole row (mask
+all ones, data the report bits) instead of a masked write. A report to the
+same entry one cycle later sees the flag cleared and makes a masked write.
+
+The lowest faulting group of each entry is kept in flops (64 means none). The
+coalescer reads it in cycle 2 for the registered fault entry and writes the
+fault record (element in bits 19 to 8, cause in bits 7 to 0) only if the new
+group is lower. The flops are written at the same edge as the record, so the
+next fault to the entry compares against the updated value without a bypass.
+
+Head window and refill queue
+----------------------------
+
+The window holds the rows of the entries from the head up to
+``WINDOW_DEPTH`` minus one behind it. Entry ``e`` always lives in slot ``e``
+mod ``WINDOW_DEPTH``, so rows never shift. Each slot holds:
+
+=================  =====  ======================================================
+field              bits   use
+=================  =====  ======================================================
+loaded             1      the row holds the entry that the slot maps to now
+done, fault        64+64  report bits, ORed in at every write to the entry
+commit point       7      next group to commit
+groups, class      7+3    commit decision
+destination        8      commit port
+=================  =====  ======================================================
+
+Every entry enters the window through the refill path, including an entry
+that is dispatched while its slot is already in the window range. Such an
+entry's row is fresh, so its read returns zeros, and the read lands at the
+same edge as the write of its first report. A direct load from the dispatch
+register would therefore not make a report visible sooner, and one load path
+is simpler to verify. The commit fields of every entry come from the
+per-entry flops, which are written one edge before the refill read can start,
+never from a macro row written at the same edge.
+
+Refill read
+~~~~~~~~~~~
+
+A registered read pointer runs over the entries whose per-entry state is
+written. Each cycle it reads the next two entries, one from each parity bank,
+as long as each parity has room. A parity has room while its queued rows plus
+its read in flight are fewer than three. The count lags the pops of this
+cycle by one cycle, which keeps the commit decision off the read address.
+Three rows per parity sustain one row per parity per cycle, which is two
+retirements per cycle.
+
+A read of entry ``E`` is registered together with:
+
+- a zero flag, set when ``E`` is fresh or when the write stage writes ``E``'s
+  whole row at the same edge, because the macro then returns a stale row;
+- the masks written to ``E`` at the read edge, which the macro does not
+  return;
+- the groups, class and destination of ``E`` from the per-entry flops.
+
+The arriving row is the macro data (or zeros) ORed with the captured masks and
+with any write to ``E`` at the arrival edge. If ``E`` is in the window range
+after that edge, the row goes straight into its slot. Otherwise it is pushed
+into the queue of its parity. The queue front moves into the window at the
+edge at which the head passes the entry that the slot held. Queue rows take
+every write to their entry.
+
+Commit
+------
+
+The commit decision is one cycle from the window flops to the head pointer,
+the commit points and the slot loads. The head's done and not-faulted bits are
+shifted down by its commit point, and the leading ones of the lowest eight
+give the groups that could commit, subject to the ordering holds below. The
+entry after the head commits only in a cycle in which the head retires, so its
+commit point is always 0 and its lowest eight bits are used unshifted. It
+takes the group slots that the head leaves. The head's commit point plus 0
+to 8 is formed from flops, and the taken groups (a thermometer code) only
+select one of these sums, which keeps an adder off the decision path. An entry
+retires when its commit point reaches its group count. An entry with no
+groups retires as soon as it is the head, or the entry after a retiring head,
+and nothing holds it.
+
+=====================  ========================================================
+case                   hold
+=====================  ========================================================
+fence at the head      no commit and no retirement until the store count is 0
+ordered store at the   group 0 (or retirement with no groups) waits for a count
+head                   of 0
+store at the head      group 0 waits while the count is 63
+fence or ordered       never commits or retires as the entry after the head
+store after the head
+store after the head   group 0 waits while the count has no room for it and
+                       for a store counted at the head in the same cycle
+=====================  ========================================================
+
+An ordered store with no groups is held like a fence. The room checks use the
+registered count and ignore an acknowledge of the same cycle, which is
+conservative by one cycle.
+
+The commit port is registered: slot 0 is the head and slot 1 the entry after
+it, with destination and class from the window slot. The number of groups
+committed, which only feeds the ``GROUPS`` counter of the ring port, is
+counted from registered copies of the taken groups, so that counter follows
+the commit port by one cycle. The head is stopped at a fault when the group at
+its commit point has its fault bit set. This is registered and passed to the
+precise merge.
+
+Ordering
+--------
+
+``vrob_order`` holds the 6-bit store count. ``store_ack_valid`` is registered
+before use. In each cycle the count adds the stores counted by commit (at most
+two) and by the precise merge, and subtracts the registered acknowledge if the
+count is not zero. A flush does not touch it.
+
+Release
+-------
+
+At the end of cycle 3 the release unit registers, for each window slot,
+whether the slot is in the releasable prefix. It also registers the entries that the reports of cycle 2 made
+releasable, at most one even and one odd, with their tag 0 and whether they
+have any tag. These report-made entries take the release slots first in
+cycle 4, which bounds their latency whatever the backlog.
+
+The drain pointer is the oldest entry with tags still due. Each cycle it
+looks at its entry and the next one (one even, one odd), and fills the slots
+that the report-made entries left, in this order: tag 0 of the first entry if
+it is not sent yet, tags from the old-tag row of the first entry, then tag 0
+of the second entry. The pointer moves past the first entry when all its tags
+are out and past both when the second has at most one tag and it is out, so
+one-tag entries drain two per cycle. An entry is releasable if it is behind
+the head that the prefix was computed from, or in the prefix. The distance of
+the drain pointer from that head is kept in flops, formed from the pointer step
+at the end of each cycle, so the check needs no subtraction.
+
+A per-entry flag records that tag 0 was sent, because the report-made slot
+can send it before the drain pointer arrives. The old-tag macro is read every
+cycle at the drain pointer's next value, so the row of the entry being drained
+is always the one read at the previous edge. An entry is releasable only after
+its window slot was loaded, which is at least two edges after its old tags
+were written, so the read never returns the previous occupant's tags.
+
+An entry is free again once both the drain pointer and the head have passed
+it. The allocator takes the older of the two as the free pointer.
+
+Precise merge
+-------------
+
+The fault record and both payload macros are read every cycle at the head.
+When commit reports a stop at a fault, the merge waits one more cycle so that
+the read follows any record write, and then loads the scalar registers and
+raises ``scalar_valid``. A store that faults in group 0 above element 0 is
+counted at this point, and the report then waits for room in the count (and
+for a count of 0 if it is an ordered store).
+
+``scalar_flush`` is registered as the internal flush. The flush discards
+every entry from the head on, which is every entry not yet retired, since the
+faulting entry is the head. At the flush edge the tail, the written-entry
+pointer and the refill read pointer return to the head, and the window, the
+queue, the reads in flight, the coalescer stage and the lane buffers are
+cleared. Writes of the flush cycle are dropped. The drain pointer, the tag-0
+flags and the store count are left alone, so tags of retired entries are
+still returned.
+
+Allocator
+---------
+
+The tail moves at the transfer edge, so ``dispatch_entry`` (the tail flop)
+shows the next entry in the following cycle. The dispatch inputs are
+registered without logic, and at the next edge the entry's per-entry state,
+payload and old tags are written, and the written-entry pointer advances.
+
+=================  ====  ==========  =====================================
+per-entry state    bits  written by  read by
+=================  ====  ==========  =====================================
+groups, class      7+3   dispatch    refill read
+destination        8     dispatch    refill read
+tag 0, tag count   8+4   dispatch    release
+fresh              1     dispatch,   coalescer, refill read
+                         coalescer
+lowest fault       7     dispatch,   coalescer
+                         coalescer
+tag 0 sent         1     dispatch,   release
+                         release
+=================  ====  ==========  =====================================
+
+No retired flag is kept, because an entry is retired exactly when it is
+behind the head. ``dispatch_ready`` is a flop. It is low in reset and for the
+first cycle after, while ``HOLD`` is set, while ``scalar_valid`` is high and
+for three cycles after the flush, and when no entry would be free after this
+cycle's transfer. The occupancy uses the registered drain
+pointer and head, so a freed entry is seen one cycle late.
+
+Exceptions to registered ports
+------------------------------
+
+Every output port is driven from a flop. Two inputs pass one gate before
+their flop, because the interface fixes the cycle of their effect:
+
+- ``dispatch_valid`` is ANDed with the ready flop to advance the tail, so
+  that ``dispatch_entry`` is correct in the next cycle;
+- ``scalar_flush`` clears the ``scalar_valid`` flop directly, so that
+  ``scalar_valid`` falls in the cycle after the flush.
+
+Clock gating
+------------
+
+================================  ========================================  =====
+gated group                       enable                                    flops
+================================  ========================================  =====
+window slot rows and fields       slot loads, or a report within two        146
+                                  entries of the window range
+refill queue row                  row fills, or a report to its entry       153
+coalescer write stage             an entry was picked                       177
+per-entry dispatch fields         dispatch to the entry, or reset           30
+================================  ========================================  =====
+
+The test enable of every gate is ``scan_en``.
+
+Size
+----
+
+Yosys 0.69 ``synth -top vrob`` (generic cells, macros and clock gates as black
+boxes) gives these counts at a window depth of 8. They are first figures
+before technology mapping, buffering and scan.
+
+==================  ===========
+module              cells
+==================  ===========
+vrob_refill         11,303
+vrob_window         10,918
+vrob_alloc          7,452
+vrob_coalesce       7,022
+vrob_release        6,608
+vrob_commit         4,043
+vrob_lane_buffer    196 (x8)
+vrob_ring (all)     852
+vrob_precise        130
+vrob_order          51
+vrob (top)          256
+total               50,364
+==================  ===========
+
+The same run at depths 4 and 16, before the commit decision was reduced to
+one shifter, gave 44,203 and 71,058 cells. The window and commit grow with the
+depth, and the rest does not. A flat mapping to the ASAP7 LVT cells (``abc``
+on the slow-corner libraries) gives 38,211 instances at depth 8, of which
+9,200 are flops and 143 are clock gates, before buffering and scan.
+
+Known weak points
+-----------------
+
+A first timing estimate was made with OpenSTA on that mapped netlist, after
+OpenROAD resizing without placement or wire load, with the port budgets of
+the specification and 30 ps of uncertainty. It is optimistic, since wires
+are left out. The worst slack was -49 ps, on these paths:
+
+=============================================  ==========================
+path                                           slack (ps, no wires)
+=============================================  ==========================
+release drain decision to the old-tag read     -49
+address
+commit decision to a window commit point       -47
+release drain decision to the drain pointer    -42
+commit decision (retire count) to the window   -34
+row loads
+=============================================  ==========================
+
+Both are the one-cycle loops that the plan fixes: the commit decision feeds
+the next window, and the drain decision feeds the next old-tag read. If they
+do not close after placement, the leading-ones count of each slot can be
+registered one cycle after the row update, which adds a cycle between a report
+and its commit without changing the commit rate or the release bound. The
+drain can likewise decide from registered counts of the two entries at the
+pointer.
