@@ -55,7 +55,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long",
+      "+test=short",
+      "+test=random",
+      "+test=conflict",
+      "+test=fault",
+      "+test=fence",
+      "+test=ring",
+      "+test=window",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",
