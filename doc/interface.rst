@@ -165,7 +165,8 @@ port                 dir  width  description
 
 The requester always accepts a response. ``ring_req_ready`` is low from the
 cycle of an accepted request until the cycle after its response, so one
-request at a time is in flight.
+request at a time is in flight. The response comes at most 8 ring cycles
+after the request is accepted.
 
 Pin order
 ---------
@@ -207,7 +208,8 @@ logic, while the ``HOLD`` bit of ``CONTROL`` is set, while a precise fault is
 reported, for at most 8 cycles after ``scalar_flush``, and while no entry is
 free. An entry is free again once its instruction has retired and all its old
 tags have been released, or once the instruction has been discarded by a
-flush. While entries are free and nothing else holds it, the VROB accepts one
+flush. Entries are given in order, so only the entry at the tail matters, and
+``dispatch_ready`` rises at most 9 cycles after that entry is free. While entries are free and nothing else holds it, the VROB accepts one
 instruction in every cycle.
 
 Lane reports
@@ -252,7 +254,8 @@ Release of old tags
 ~~~~~~~~~~~~~~~~~~~
 
 An entry is releasable when it and every older entry in flight can no longer
-fault and it lies within ``WINDOW_DEPTH`` entries of the head. Its old tags are
+fault and it lies within ``WINDOW_DEPTH`` entries of the head (the head itself
+and the ``WINDOW_DEPTH - 1`` entries after it). Its old tags are
 then returned on the release port, each exactly once, at most two per cycle.
 A retired entry is releasable. The tags of a discarded entry are never
 returned. The order among tags is free, except for the bound below.
@@ -281,7 +284,8 @@ acknowledges exactly the counted stores, one per ``store_ack_valid``, in program
 order. An acknowledge with the count at zero is ignored. A flush never changes
 the count.
 
-A fence retires only as the head, and only while the count is zero. An ordered
+A fence retires only as the head, and only while the count is zero. An
+ordered store with no groups waits in the same way. An ordered
 store commits its group 0 only as the head and only while the count is zero;
 if it faults in group 0 with a ``vstart`` above 0, its precise fault is
 reported only while the count is zero. No group of a younger entry commits
@@ -319,7 +323,7 @@ number  name            type  contents
 ======  ==============  ====  ===================================================
 0       ``ID``          RO    ``0x56524F42``
 1       ``CONTROL``     RW    bit 0 ``HOLD``: hold ``dispatch_ready`` low; other bits read 0
-2       ``STATUS``      RO    [7:0] entries in use, [13:8] store count, [16] fault reported
+2       ``STATUS``      RO    [7:0] entries in use (not free), [13:8] store count, [16] fault reported
 3       ``RETIRED``     RW    instructions retired
 4       ``GROUPS``      RW    groups committed
 5       ``RELEASED``    RW    old tags released
@@ -350,8 +354,10 @@ ring_rst_n    the ring port's request, response and          20 ns: 4 ring_clk
 ============  =============================================  ==================
 
 While a reset is applied and until its domain has left reset, no port accepts
-a transfer behind it: ``dispatch_ready`` and ``lane_ready`` stay low during a
-core reset, and ``ring_req_ready`` stays low during either reset. Outputs
+a transfer behind it. ``dispatch_ready`` and ``lane_ready`` are low from at
+most 3 core cycles after ``core_rst_n`` falls. ``ring_req_ready`` is low from
+at most 4 ring cycles after ``ring_rst_n`` falls, and from at most 3 core
+cycles plus 4 ring cycles after ``core_rst_n`` falls. Outputs
 ``commit_valid``, ``release_valid`` and ``scalar_valid`` are low from at most 3
 core cycles after ``core_rst_n`` falls until after it rises, and ``ring_rsp_valid`` is low
 from at most 4 ring cycles after ``ring_rst_n`` falls until after it rises. After
@@ -361,9 +367,9 @@ A transfer offered in the first cycle after a reset ends is held by its sender
 until it is accepted, and is then handled normally.
 
 A core reset alone discards every instruction in flight, their tags and the
-store count. A ring request that was accepted and not yet answered gets an
-error response once the core is in reset, unless ``ring_rst_n`` is asserted
-too, and ``ring_req_ready`` stays low until the core has left reset. A ring
+store count. A ring request that is accepted and not yet answered 3 core
+cycles plus 4 ring cycles after ``core_rst_n`` falls gets an error response,
+unless ``ring_rst_n`` is asserted too, and ``ring_req_ready`` stays low until the core has left reset. A ring
 reset alone drops a request in flight without a response, and the core side
 of the crossing returns to idle. A write dropped so may or may
 not have taken effect, and a request answered with an error because of a core

@@ -6,7 +6,8 @@ module vrob_tb;
 
   localparam int WINDOW_DEPTH = 8;
   localparam real RING_PERIOD_NS = 5.0;
-  localparam real RESET_NS = 20.0;
+  localparam real CORE_RESET_NS = 30.0;
+  localparam real RING_RESET_NS = 20.0;
   localparam real DRIVE_NS = 0.1;
   localparam real SAMPLE_MARGIN_NS = 0.1;
   localparam real EDGE_MARGIN_NS = 0.03;
@@ -1955,6 +1956,31 @@ module vrob_tb;
       wait_quiet(500);
     end
 
+    $display("window: release runs ahead of commit, one last report a cycle");
+    for (int round = 0; round < 32; round++) begin
+      int held [8];
+      for (int k = 0; k < 8; k++) begin
+        int groups;
+        groups = k == 0 ? 64 : chance(50) ? pick(28, 31) : pick(1, 64);
+        instr = make_instr(groups, pick(1, 3), k % 2);
+        instr.policy = 3'(POLICY_MANUAL);
+        dispatch_one(instr, slots[k], seqs[k]);
+        held[k] = pick(0, groups - 1);
+        for (int g = 0; g < groups; g++)
+          if (g != held[k])
+            add_report(g % 8, slots[k], seqs[k], g, 0, 0, 0, next_sample());
+      end
+      wait_lanes(500);
+      wait_cycles(20);
+      bounds_before = u_model.bound_count;
+      for (int k = 0; k < 8; k++)
+        add_report(k, slots[k], seqs[k], held[k], 0, 0, 0, next_sample() + k);
+      wait_quiet(500);
+      if (u_model.bound_count != bounds_before + 8)
+        u_model.fail($sformatf("release bound measured for %0d of 8 entries released ahead of commit",
+                               u_model.bound_count - bounds_before));
+    end
+
     $display("window: reports arriving while entries are read into the window");
     for (int round = 0; round < 4; round++) begin
       int count;
@@ -2027,21 +2053,23 @@ module vrob_tb;
   task automatic reset_in_transfer(bit core, bit ring, bit write, logic [5:0] addr, real offset_ns);
     longint ticket;
     longint probe;
+    real length_ns;
     ring_idle();
     ring_send(write, addr, rand32(), ticket);
     while (!ring_waiting)
       @(posedge ring_clk);
     #(offset_ns);
-    wait_safe(RESET_NS);
+    length_ns = core ? CORE_RESET_NS : RING_RESET_NS;
+    wait_safe(length_ns);
     if (core)
       core_rst_n = 1'b0;
     if (ring)
       ring_rst_n = 1'b0;
-    #(RESET_NS / 2.0);
+    #(length_ns / 2.0);
     ring_send(0, 6'(pick(0, 6)), 32'd0, probe);
     if (!offer_valid && script.size() == 0)
       script.push_back(make_instr(2, 1, CLASS_LOAD));
-    #(RESET_NS / 2.0);
+    #(length_ns / 2.0);
     if (core)
       core_rst_n = 1'b1;
     if (ring)
@@ -2062,8 +2090,8 @@ module vrob_tb;
     ring_background = 1;
     for (int round = 0; round < 5; round++) begin
       wait_cycles(pick(300, 900));
-      $display("reset_core: core reset alone in mid-traffic, %0d ns", round == 4 ? 61 : 20);
-      reset_pulse(1, 0, round == 4 ? 61.0 : RESET_NS);
+      $display("reset_core: core reset alone in mid-traffic, %0d ns", round == 4 ? 61 : 30);
+      reset_pulse(1, 0, round == 4 ? 61.0 : CORE_RESET_NS);
       wait_cycles(40);
       ring_read(6'd3, value);
     end
@@ -2073,7 +2101,7 @@ module vrob_tb;
       fault_percent = 30;
       wait_scalar(3000);
       ring_read(6'd6, value);
-      reset_pulse(1, 0, RESET_NS);
+      reset_pulse(1, 0, CORE_RESET_NS);
       fault_percent = 3;
       flush_on = 1;
       wait_cycles(40);
@@ -2100,11 +2128,11 @@ module vrob_tb;
       while (u_model.core_n < reported_at + step)
         @(posedge core_clk);
       #(0.3);
-      wait_safe(RESET_NS);
+      wait_safe(CORE_RESET_NS);
       core_rst_n = 1'b0;
-      #(RESET_NS / 2.0);
+      #(CORE_RESET_NS / 2.0);
       ring_send(0, 6'd6, 32'd0, probe);
-      #(RESET_NS / 2.0);
+      #(CORE_RESET_NS / 2.0);
       core_rst_n = 1'b1;
       flush_on = 1;
       ring_wait(probe);
@@ -2138,7 +2166,7 @@ module vrob_tb;
     for (int round = 0; round < 5; round++) begin
       wait_cycles(pick(200, 600));
       $display("reset_ring: ring reset alone in mid-traffic");
-      reset_pulse(0, 1, round == 4 ? 43.0 : RESET_NS);
+      reset_pulse(0, 1, round == 4 ? 43.0 : RING_RESET_NS);
       wait_cycles(60);
     end
     ring_background = 0;
@@ -2170,14 +2198,14 @@ module vrob_tb;
     ring_background_writes = 1;
     for (int round = 0; round < 8; round++) begin
       wait_cycles(pick(200, 700));
-      $display("reset_both: both resets together, 20 ns, round %0d", round);
+      $display("reset_both: both resets together, 30 ns, round %0d", round);
       if (round % 2 == 1) begin
         flush_on = 0;
         fault_percent = 30;
         wait_scalar(3000);
         fault_percent = 3;
       end
-      reset_pulse(1, 1, RESET_NS);
+      reset_pulse(1, 1, CORE_RESET_NS);
       flush_on = 1;
       wait_cycles(30);
       ring_read(6'd0, value);
@@ -2209,8 +2237,8 @@ module vrob_tb;
     u_model.core_period_ns = core_period_ns;
     u_model.ring_period_ns = RING_PERIOD_NS;
 
-    // Both resets from time zero, at the minimum length
-    #(RESET_NS);
+    // Both resets from time zero, at the core reset's minimum length
+    #(CORE_RESET_NS);
     wait_safe(0.0);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
