@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/vrob_func.sdc",
-      "flow/vrob_shift.sdc"
+      "flow/vrob_func.sdc"
     ]
   },
   "goal": {

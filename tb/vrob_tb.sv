@@ -838,7 +838,7 @@ module vrob_tb;
       ring_rst_n = 1'b1;
   endtask
 
-  // Waiting helpers
+  // Waiting tasks
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask

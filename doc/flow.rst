@@ -1,0 +1,328 @@
+VROB physical flow
+==================
+
+The VROB is built with OpenROAD-flow-scripts (ORFS) and the ASAP7 platform,
+driven by ``flow/config.mk`` and a set of the project's own Tcl hooks. The flow
+takes the RTL in ``rtl/*.v`` through synthesis, floorplan, power grid, scan
+insertion and global and detailed placement at the real clock of 1.111 ns. The
+register-file macros come from the platform's LEF and Liberty; the models in
+``rtl/macros`` are for simulation only. All outputs go under ``build/flow``.
+
+Stages and hooks
+----------------
+
+Every stage is a stock ORFS step. The project's scripts enter as hooks, in this
+order.
+
+==================  =========================  ==============================  ============================================
+stage               ORFS step                  hook variable                   project script and job
+==================  =========================  ==============================  ============================================
+synthesis           ``1_2_yosys``              (settings only)                 hierarchical, slow corner, LVT then SLVT
+floorplan           ``2_1_floorplan``          ``FOOTPRINT_TCL``               ``flow/io.tcl`` places every pin
+floorplan           ``2_1_floorplan``          ``POST_FLOORPLAN_TCL``          ``flow/scan_swap.tcl`` swaps the flops
+macro placement     ``2_2_floorplan_macro``    ``MACRO_PLACEMENT_TCL``         ``flow/floorplan.tcl`` places the macro row
+                                                                               and the channel blockages
+taps                ``2_3_floorplan_tapcell``  (platform script)               rows cut 2 um around each macro
+power grid          ``2_4_floorplan_pdn``      ``PDN_TCL``, ``POST_PDN_TCL``   ``flow/pdn.tcl``, ``flow/bumps.tcl``
+global placement    ``3_3_place_gp``           ``POST_GLOBAL_PLACE_TCL``       ``flow/scan_stitch.tcl`` stitches the chains
+repair              ``3_4_place_resized``      ``POST_RESIZE_TCL``             ``flow/place_repair.tcl`` repairs setup
+detailed placement  ``3_5_place_dp``           ``POST_DETAIL_PLACE_TCL``       ``flow/place_report.tcl`` reports timing
+==================  =========================  ==============================  ============================================
+
+Note that ORFS sources a hook inside a procedure, so the scripts keep what
+they share in their own namespaces (``::vrob_io``, ``::vrob_floorplan``,
+``::vrob_scan``).
+
+Synthesis
+---------
+
+Synthesis is hierarchical (``SYNTH_HIERARCHICAL = 1`` with
+``SYNTH_MINIMUM_KEEP_SIZE = 0``), so that every cell keeps its unit's name and
+timing reports can name the units a path crosses. It maps at the slow corner
+(``CORNER = WC``), because the platform's default corner is the fast one. LVT
+is named first, so flops and clock buffers are LVT, and SLVT is allowed where
+ABC needs it. The adder map is left empty and ``SYNTH_ARGS = -noabc``, so
+that ABC maps the arithmetic for speed instead of taking the stock full and
+half adders. No other synthesis setting has been compared on this design.
+``DFFHQx4`` must not be used because it has no scan twin. The platform sets
+``DONT_USE_CELLS`` itself, so ``mk/flow.mk`` passes the whole list on make's
+command line.
+
+``make synth`` also runs ``flow/cell_count.py``, which counts cells, flops and
+area for each module of the hierarchical netlist and derives the core size for
+the target utilization. Its table is in
+``build/flow/reports/asap7/vrob/base/cell_count.txt``.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The outline is a rectangle of about 2:1 at 54% utilization, where utilization
+is the area of the standard cells after scan insertion (no fill, decap or
+taps) plus the macros, over the core area. Until RTL freeze the core is
+derived from the latest synthesis:
+
+#. Take the cell area of the synthesized netlist without the macros.
+#. Add the scan swap, which replaces each ``DFFHQNx1`` (0.2916 um2) by an
+   ``SDFHx1`` (0.3645 um2).
+#. Add the macros' LEF area, 4 x 234.08 + 4 x 280.90 = 2,060 um2.
+#. Divide by 0.54 and take a 2:1 rectangle in whole sites (0.054 um) and rows
+   (0.27 um).
+
+The first synthesis of the full RTL gave 63,652 cells and 7,505 um2 of cells,
+which set a first core of 194.4 x 97.2 um. The RTL then shrank, and the core
+now follows the synthesis of 57,142 cells and 9,215 flops:
+
+=====================================  ============
+item                                   area (um2)
+=====================================  ============
+cells after synthesis, no macros       6,894
+scan swap                              +672
+macros                                 2,060
+total                                  9,626
+core at 54%                            17,825
+=====================================  ============
+
+A 2:1 core of that area is 3493 sites by 350 rows (188.622 x 94.5 um). The
+core lies 2.16 um inside the die on every side, which is a whole number of
+rows and puts the macros' M4 pins on the M4 tracks (2.16 um is 45 tracks of
+0.048 um), so the die is 192.942 x 98.82 um. ``flow/config.mk`` holds these
+numbers in ``DIE_AREA`` and ``CORE_AREA``. ``cell_count.py`` prints the same
+figures for each new synthesis; the latest (56,392 cells) asks for
+17,696 um2, 0.7% less than the core, and the placed design measures 52.9%.
+The outline is fixed at RTL freeze.
+
+Macro row
+~~~~~~~~~
+
+``flow/floorplan.tcl`` finds the macros by master name and orders them by
+instance name: from west to east ``payload_low``, ``payload_high``,
+``old_tags`` and ``fault_records`` (128x64) under the rename half, then the
+done and fault banks of entry parity 0 and 1 (64x64) under the lane half. The
+macros stand in one row with their south edges on the core's south edge. Each
+pair is placed back to back, the west macro R0 with its pins on its west edge
+and the east macro MY with its pins on its east edge, so that every pin faces a
+channel of logic.
+
+The channels at the two ends of the row are 17 um wide. Taps are not placed in
+rows shorter than 14 um, and the rows stop 2 um short of each macro
+(``MACRO_ROWS_HALO_X``), so 17 um leaves rows of 15 um. The three channels
+between pairs share the rest of the width equally, which is 29.23 um on the
+188.622 um core. A channel between pairs serves two macros, about 420 nets, and
+also holds the hold buffers that the macros' inputs will need (about five for
+each of the 146 inputs of a macro, some 130 um2 for a channel). A soft
+placement blockage covers each channel from 12 um below the top of its macros
+to 2 um above them, so that the placer leaves the channel mouth free for the
+wires that leave it.
+
+Pins
+~~~~
+
+``flow/io.tcl`` places every pin on M5 by query, in the order of the Pin order
+section of *VROB interface*. It expands each bus from the design's own ports,
+low bit first, and stops with an error if a named bus has no port or if a port
+is left without a place. The rename pins (220) share the west 40% of the north
+edge evenly, and each lane's 36 pins share one eighth of the rest. The narrow
+interfaces stand on the south edge west of the centre, ``core_clk`` at the
+centre (on the nearest track), and the test pins 0.5 um apart east of it. Every pin is snapped to
+the M5 track grid.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds the grid below. Signals use M1 to M7 only
+(``MAX_ROUTING_LAYER = M7``), and M8 and M9 carry only power.
+
+=======  =============  ============  ==========  ========================================
+layer    width (um)     pitch (um)    direction   where
+=======  =============  ============  ==========  ========================================
+M1, M2   0.018          0.54          rails       every row
+M5       0.12           5.4           vertical    whole core
+M5       0.12           1.92          vertical    over each macro, on its M4 rails
+M6       0.288          5.4           horizontal  whole core
+M7       0.544          pair pitch    vertical    two pairs of straps over each macro pair
+M8       1.6            10.0          horizontal  whole core
+M9       1.6            10.0          vertical    whole core, block pins
+=======  =============  ============  ==========  ========================================
+
+M7 straps stand only in the columns over the macro pairs, because the buses
+between the logic and the macros run down the channels between the pairs. The
+pairs are evenly spaced, so one pitch places the straps over all four. The V6
+cuts between M6 and M7 are set 78 nm apart and the V8 cuts between M8 and M9
+114 nm apart with ``-cut_pitch``, since the stock via arrays break the
+deck's spacing there.
+
+Bumps and IR sources
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/bumps.tcl`` runs after the grid. It reads the die box and lays out the
+bump lattice at a 50 um pitch, VDD and VSS in a checkerboard, centred on the
+die with every 20 um pad inside it. A die of 192.942 x 98.82 um holds 4 x 2
+bumps, the first centre at (21.471, 24.41) um. Each bump feeds the grid where
+its own net's M9 straps cross its M8 straps under the pad, four points a bump.
+The script writes these points as ``sources.VDD`` and ``sources.VSS`` lines
+for the sign-off configuration's ``[power]`` table to
+``build/flow/reports/asap7/vrob/base/bump_sources.toml``. The IR analysis
+itself is not part of this flow.
+
+Constraints
+-----------
+
+There are two modes, each in its own SDC file and arranged by clock and
+interface. ``flow/vrob_func.sdc`` is also the flow's own SDC.
+
+==================  ========================  ========================
+item                ``func``                  ``shift``
+==================  ========================  ========================
+``core_clk``        1111 ps                   10000 ps
+``ring_clk``        5000 ps                   10000 ps
+``scan_en``         held at 0                 held at 1
+uncertainty         30 ps setup, 8 ps hold    30 ps setup, 8 ps hold
+cell and net OCV    5% early and late         5% early and late
+macro derate        10% early and late        10% early and late
+input drivers       ``BUFx4_ASAP7_75t_L``     ``BUFx4_ASAP7_75t_L``
+output loads        5 fF                      5 fF
+==================  ========================  ========================
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``, which is the bare clock before the tree is built).
+
+====================================  =========  =========  ===============
+ports                                 clock      ``func``   ``shift``
+====================================  =========  =========  ===============
+``dispatch_*`` in and out             core_clk   500 ps     3000 ps
+``lane_*`` in and out                 core_clk   610 ps     3000 ps
+``commit_*``, ``release_*``           core_clk   450 ps     3000 ps
+``store_ack_valid``                   core_clk   550 ps     3000 ps
+``scalar_*`` in and out               core_clk   550 ps     3000 ps
+``scan_in``, ``scan_out`` 0 to 6      core_clk   610 ps     3000 ps
+``scan_en``                           core_clk   610 ps     held at 1
+``core_rst_n``                        core_clk   610 ps     3000 ps
+``ring_*`` in and out                 ring_clk   2000 ps    3000 ps
+``scan_in[7]``, ``scan_out[7]``       ring_clk   610 ps     3000 ps
+``ring_rst_n``                        ring_clk   610 ps     3000 ps
+====================================  =========  =========  ===============
+
+Every minimum delay is 0. The exceptions are the same in both modes, and each
+has its reason written above it:
+
+* The reset pins are asynchronous and feed only their synchronizers. They are
+  bounded to 1111 ps with ``set_max_delay -ignore_clock_latency``, and their
+  hold checks are dropped.
+* The request and ring-reset levels into the core synchronizers, and the
+  acknowledge and core-reset levels into the ring synchronizers, are bounded
+  to 1111 ps without clock latency, with no hold check.
+* The held request fields (``ring/port/request_*``) and response fields
+  (``ring/regs/response_*``) are bounded the same way, because they are read
+  only under the synchronized handshake.
+
+The exceptions name the synchronizers' first stages (register ``first`` of
+``vrob_sync``) and the held registers by instance path, so an uncovered
+crossing stays timed as a path between the two clocks and shows up.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` runs after the floorplan's timing repair. It replaces
+each ``DFFHQNx1``, ``x2`` or ``x3`` by the ``SDFH`` of the same drive and Vt,
+keeps the instance name and the connections, and ties SE to ``scan_en``. Any
+other flop type stops the flow, since no other has a scan twin here.
+OpenROAD cannot swap masters whose pins differ, so each flop is rebuilt, and
+the script then reads the constraints again, because destroying the old
+instances emptied the exceptions that named them. SDFH has only QN, so the chains
+invert; no flop has an asynchronous reset.
+
+``flow/scan_stitch.tcl`` runs after global placement. It traces each flop's
+clock pin back through clock gates and buffers to its port, and builds eight
+chains:
+
+* chains 0 to 6 on ``core_clk``, each an equal share of the core flops in a
+  vertical stripe of the die, west to east;
+* chain 7 on ``ring_clk``, all ring-domain flops.
+
+Within a stripe the chain runs up the west half and down the east half in
+serpentines of 2 um bands, so both ends lie near the south edge and the test
+pins. A chain never ends on a synchronizer's first stage: such a flop is moved
+ahead of the last flop. ``scan_in[i]`` feeds the first SI, each QN feeds the
+next SI, and a ``BUFx2`` drives ``scan_out[i]`` from the last QN, in place of
+the constant that the RTL puts there. The chain lengths are written to
+``scan_chains.txt`` in the reports folder.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of
+0.65. The chains are stitched after it. ``flow/place_repair.tcl`` repairs
+setup after ORFS's design repair, and detailed placement then legalizes the
+result. ``flow/place_report.tcl`` writes ``placed_timing.txt``: worst setup
+and hold slack with ideal clocks, cell count and area, utilization, the SLVT
+share, and the path families within 50 ps of failing, each with its start and end
+registers (bit indices folded) and the units it passes through. The full worst
+paths are in ``placed_paths.txt``.
+
+Running the flow
+----------------
+
+Run the targets from the project's root. They use 8 threads (``FLOW_CORES``)
+and write under ``build/flow``.
+
+========================  ==========================================================  ==============
+target                    what it does                                                time (r05, r06)
+========================  ==========================================================  ==============
+``make synth``            synthesis and the cell count by module                      2.5 min
+``make floorplan``        floorplan, scan swap, macros, taps and power grid           1.5 to 3.5 min
+``make place``            placement, stitching, repair and the timing report          7.5 min
+``make flow-ci``          synthesis to global placement, then ``flow-checks``         6 to 7.5 min
+``make flow-checks``      constraint, macro and supply checks on the placed database  30 s
+``make check-floorplan``  floorplan and scan targets on the placed database           10 s
+``make flow-early``       ``signoff run --early`` on the placed database              1 to 1.5 min
+``make flow-image``       the layout picture ``runs/vrob_placed.png``                 under 1 min
+``make flow-step``        one ORFS step, named by ``STEP``
+``make flow-clean``       removes the flow's build folders
+========================  ==========================================================  ==============
+
+The times are at 8 threads. Most of the floorplan's time is ORFS's own timing
+repair, and it grows with the failing endpoints. Setup repair after placement
+took 12 s on r06, where timing was met, and 11.5 min on r04, where 2,384
+endpoints failed. ``make place`` and ``make floorplan`` run the earlier stages
+first when their inputs changed. Note that a change to the SDC or to any RTL
+file reruns synthesis. To rerun one step alone, for example detailed
+placement, run ``make flow-step STEP=do-3_5_place_dp``.
+
+The placed database of the CI flow, which the early sign-off run and the
+floorplan check read, is ``build/flow/results/asap7/vrob/base/3_3_place_gp.odb``
+(``make -s flow-placed-odb`` prints it). The detailed placement is
+``3_place.odb`` in the same folder.
+
+Checks
+------
+
+``make flow-checks`` reads the placed database of global placement in a fresh
+session for each mode and fails on any of these:
+
+* a warning or error from OpenSTA while the SDC is read and the design is
+  timed, which includes a name that matches nothing;
+* in functional mode, any warning that ``check_setup`` reports (unconstrained
+  endpoints, unclocked registers, missing port delays, loops) or any
+  unconstrained endpoint in the timing paths;
+* a macro that is unplaced, outside the core or die, off the manufacturing
+  grid or overlapping another;
+* a supply pin of any instance that is not on its supply net, or a net that
+  ``check_power_grid`` finds disconnected.
+
+In shift mode ``check_setup`` is left out, because with ``scan_en`` at 1 the
+clock gates' SE is held high and OpenSTA passes no edge through them. The grid
+check runs with ``-floorplanning``, since the cells of a global placement are
+not yet on the rails; the supply pins are checked one by one instead.
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the same
+database and prints one line for each item: outline ratio, utilization within
+3 points of 54%, macro count, order, orientation, row, abutment, channel width
+and pin side, the row keep-out around each macro, a soft blockage in each
+channel, the pin edges and order (as *VROB interface* gives it), the 40% split,
+``core_clk`` at the centre, pin layers, the routing layer settings and the
+supply-only M8 and M9, every flop a scan flop with SE from ``scan_en``, and the
+eight chains traced from ``scan_in[i]`` to ``scan_out[i]`` on one clock each.
+It also prints the SLVT share for information.

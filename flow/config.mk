@@ -1,0 +1,67 @@
+# VROB flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = vrob
+export DESIGN_NICKNAME = vrob
+
+export VROB_HOME ?= $(realpath $(dir $(DESIGN_CONFIG))/..)
+export VROB_FLOW = $(VROB_HOME)/flow
+
+# Design
+# The macro models under rtl/macros are for simulation only; synthesis takes the macros from Liberty.
+export VROB_RTL ?= $(sort $(wildcard $(VROB_HOME)/rtl/*.v))
+export VERILOG_FILES = $(VROB_RTL)
+export SDC_FILE = $(VROB_FLOW)/vrob_func.sdc
+
+# Macros
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The macros have no GDS of their own
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# Synthesis maps at the slow corner; the platform's default corner is the fast one.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Corners for placement and repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan
+# Core of 3493 sites by 350 rows (188.622 x 94.5 um) inside a 2.16 um margin, which puts the macro pins on M4 tracks.
+export DIE_AREA = 0 0 192.942 98.820
+export CORE_AREA = 2.160 2.160 190.782 96.660
+export FOOTPRINT_TCL = $(VROB_FLOW)/io.tcl
+export MACRO_PLACEMENT_TCL = $(VROB_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan flop swap after the floorplan repair
+export POST_FLOORPLAN_TCL = $(VROB_FLOW)/scan_swap.tcl
+
+# Power grid
+export PDN_TCL = $(VROB_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(VROB_FLOW)/bumps.tcl
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(VROB_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(VROB_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(VROB_FLOW)/place_report.tcl

@@ -1,0 +1,70 @@
+# VROB physical flow through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_CORES ?= $(or $(NUM_CORES),8)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vrob/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/vrob/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/vrob/base
+
+# The platform overwrites DONT_USE_CELLS in its own settings, so the whole list goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(FLOW_ARGS)
+
+FLOW_ENV = TMPDIR=/tmp VROB_HOME=$(CURDIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS)
+
+.PHONY: synth synth-stat floorplan place flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
+
+# Stages
+synth:
+	$(FLOW_ENV) $(ORFS) synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-stat
+
+synth-stat:
+	$(FLOW_ENV) $(PYTHON) flow/cell_count.py
+
+floorplan: synth
+	$(FLOW_ENV) $(ORFS) floorplan
+
+place: floorplan
+	$(FLOW_ENV) $(ORFS) place
+
+# One ORFS step on its own, for example STEP=do-3_5_place_dp
+flow-step:
+	$(FLOW_ENV) $(ORFS) $(STEP)
+
+# Synthesis through global placement, then the flow's own checks
+flow-ci:
+	$(FLOW_ENV) $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth-stat
+	$(FLOW_ENV) $(ORFS) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-checks
+
+flow-checks:
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_MODE=func openroad -no_init -exit -threads $(FLOW_CORES) flow/check_flow.tcl
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_MODE=shift openroad -no_init -exit -threads $(FLOW_CORES) flow/check_flow.tcl
+
+flow-placed-odb:
+	@echo $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+flow-early:
+	signoff run signoff/vrob.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-image:
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(CURDIR)/runs/vrob_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 4 flow/image.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each run that decided something has a record of its own. Timing is at the slow
+corner with ideal clocks (before the clock tree), 30 ps of setup uncertainty
+and 5% OCV. Cell area and instances count standard cells without fill, decap
+and taps; utilization adds the macros and divides by the core. Overflow is
+global placement's final density overflow. No run has been routed, so there is
+no DRC count yet.
+
+==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
+run                         date        commit                      stage reached  WNS (ps)  TNS (ps)   hold      overflow  DRC  cell area  instances  utilization
+==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
+`r01-synth`_                2026-12-24  3ea1085 + uncommitted       synthesis      \-        \-         \-        \-        \-   7,505      63,652     \-
+`r02-floorplan`_            2026-12-24  3ea1085 + uncommitted       2_4 (failed)   \-        \-         \-        \-        \-   \-         \-         \-
+`r03-place-ring-chain`_     2026-12-24  3ea1085 + uncommitted       3_4 (stopped)  -698.7    \-         \-        \-        \-   \-         \-         \-
+`r04-place`_                2026-12-24  3ea1085 + uncommitted       3_5            -101.9    -162,753   -14.2     0.100     \-   7,562      56,750     50.9%
+`r05-ci`_                   2026-12-24  3ea1085 + uncommitted       3_3            \-        \-         \-        0.098     \-   7,568      56,568     54.0%
+`r06-place`_                2026-12-24  3ea1085 + uncommitted       3_5            +17.4     0          -15.1     0.161     \-   7,377      54,630     52.9%
+`r07-ci-clean`_             2026-12-24  3ea1085 + uncommitted       3_3            \-        \-         \-        0.099     \-   \-         \-         \-
+==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
+
+.. _r01-synth: r01-synth.rst
+.. _r02-floorplan: r02-floorplan.rst
+.. _r03-place-ring-chain: r03-place-ring-chain.rst
+.. _r04-place: r04-place.rst
+.. _r05-ci: r05-ci.rst
+.. _r06-place: r06-place.rst
+.. _r07-ci-clean: r07-ci-clean.rst
+
+The placed design of r06 is shown in ``vrob_placed.png``, with the units in
+OpenROAD's highlight colours and the macro row along the south edge.
