@@ -18,20 +18,21 @@ Report pipeline
 A lane report reaches the release pins in five cycles. Cycle 0 is the cycle
 in which the report is at the lane pins.
 
-=====  ====================================================  ==============================
-cycle  work                                                  register at the end
-=====  ====================================================  ==============================
-0      report at the pins                                    lane input register
-1      pick one even and one odd entry, merge the lanes,     coalescer write stage
+=====  ==================================================  ===========================
+cycle  work                                                register at the end
+=====  ==================================================  ===========================
+0      report at the pins                                  lane input register
+1      pick one even and one odd entry, merge the lanes,   coalescer write stage
        pick one fault, read the fresh flags
-2      masked write to the done and fault banks, OR into     window row, queue row,
-       the window row, the queue row or the read in          bank row, fault record
+2      masked write to the done and fault banks, OR into   window row, queue row, bank
+       the window row, the queue row or the read in        row, fault record
        flight, fault record write if the group is lower
-3      can-no-longer-fault per slot, prefix from the head,   release prefix, report-made
-       entries made releasable by the reports of cycle 2    entries with their tag 0
-4      release slot arbitration                              release output register
+3      can-no-longer-fault per slot, prefix from the       releasable prefix, entries
+       head, entries made releasable by the reports        made releasable with their
+       of cycle 2                                          tag 0
+4      release slot arbitration                            release output register
 5      tag at the release pins
-=====  ====================================================  ==============================
+=====  ==================================================  ===========================
 
 Simulation at window depths 4, 8 and 16 measured five cycles for every report
 that makes an entry releasable, so two cycles remain in hand against the bound
@@ -97,10 +98,22 @@ field              bits   use
 =================  =====  ======================================================
 loaded             1      the row holds the entry that the slot maps to now
 done, fault        64+64  report bits, ORed in at every write to the entry
-commit point       7      next group to commit
 groups, class      7+3    commit decision
 destination        8      commit port
 =================  =====  ======================================================
+
+The window range is taken from the head flop. A slot that is freed by a
+retirement has its ``loaded`` flag cleared at the retiring edge, and takes
+its next entry at the earliest one edge later, from the queue or the read in
+flight. The commit decision therefore reaches the window only at the
+``loaded`` flags, and never at the row multiplexers or the queue. The delay
+does not slow commit, because the freed slot receives entry head plus
+``WINDOW_DEPTH``, which commit needs one cycle later at the earliest (at two
+retirements per cycle and a depth of 4 or more). For that cycle the
+releasable prefix stops short of the freed slots, which can delay the
+release of those entries by one cycle. An entry made releasable by a report
+is not delayed, since it is in the range of the head when the report is
+written (see Report matching below).
 
 Every entry enters the window through the refill path, including an entry
 that is dispatched while its slot is already in the window range. Such an
@@ -117,10 +130,15 @@ Refill read
 A registered read pointer runs over the entries whose per-entry state is
 written. Each cycle it reads the next two entries, one from each parity bank,
 as long as each parity has room. A parity has room while its queued rows plus
-its read in flight are fewer than three. The count lags the pops of this
-cycle by one cycle, which keeps the commit decision off the read address.
-Three rows per parity sustain one row per parity per cycle, which is two
-retirements per cycle.
+its read in flight are fewer than three. The check uses the registered count,
+so a popped row frees its place for a read one cycle later. At two
+retirements per cycle each parity holds one row in its queue and one read in
+flight, so three rows per parity sustain one row per parity per cycle.
+
+Each bank keeps the row of its next read in its own flops, next to the
+pointer. The row selects the per-entry multiplexers (a fanout of about 600
+per bit in each bank), so it comes straight from a flop and not through the
+pointer's adder and the parity select.
 
 A read of entry ``E`` is registered together with:
 
@@ -131,27 +149,56 @@ A read of entry ``E`` is registered together with:
 - the groups, class and destination of ``E`` from the per-entry flops.
 
 The arriving row is the macro data (or zeros) ORed with the captured masks and
-with any write to ``E`` at the arrival edge. If ``E`` is in the window range
-after that edge, the row goes straight into its slot. Otherwise it is pushed
+with any write to ``E`` at the arrival edge. If ``E`` is in the range of the
+current head, the row goes straight into its slot. Otherwise it is pushed
 into the queue of its parity. The queue front moves into the window at the
-edge at which the head passes the entry that the slot held. Queue rows take
-every write to their entry.
+first edge after the head has passed the entry that the slot held. Queue rows
+take every write to their entry, and a row that moves into a slot takes the
+write of that edge with it.
+
+Per parity, at most one entry enters the range in a cycle, and the queue
+front is always older than the read in flight. So a row never has to be
+popped from the queue and taken from the read in flight at the same edge.
+
+Report matching
+~~~~~~~~~~~~~~~
+
+A write of the write stage goes into a window row when its entry is in the
+range of the current head. The same entries are marked for the report-made
+release slot of the next cycle. A write to an entry outside that range is
+taken by the queue row, the read in flight or the bank. The interface's
+release bound counts from the head of the cycle in which the report is
+accepted, which is never ahead of the head two cycles later, so every report
+that the bound covers finds its entry in the range.
 
 Commit
 ------
 
 The commit decision is one cycle from the window flops to the head pointer,
-the commit points and the slot loads. The head's done and not-faulted bits are
-shifted down by its commit point, and the leading ones of the lowest eight
-give the groups that could commit, subject to the ordering holds below. The
-entry after the head commits only in a cycle in which the head retires, so its
-commit point is always 0 and its lowest eight bits are used unshifted. It
-takes the group slots that the head leaves. The head's commit point plus 0
-to 8 is formed from flops, and the taken groups (a thermometer code) only
-select one of these sums, which keeps an adder off the decision path. An entry
+the head's commit point, the ``loaded`` flags of the retiring slots, the
+store count's pending increment and the commit port. The head's done and
+not-faulted bits are shifted down by its commit point, and the leading ones of
+the lowest eight give the groups that could commit, subject to the ordering
+holds below. The entry after the head commits only in a cycle in which the
+head retires, so its commit point is always 0 and its lowest eight bits are
+used unshifted. It takes the group slots that the head leaves. An entry
 retires when its commit point reaches its group count. An entry with no
 groups retires as soon as it is the head, or the entry after a retiring head,
 and nothing holds it.
+
+Only the head can have part of its groups committed, so one commit-point
+register in the commit unit serves every slot. It is 0 after a reset, after a
+flush and when two entries retire. When the head alone retires, it takes the
+number of groups that the entry after the head committed, and otherwise it
+advances by the head's own groups. The head's commit point plus 0 to 8 is
+formed from the register, and the taken groups (a thermometer code) only
+select one of these sums, which keeps an adder off the decision path. The same
+applies to the head pointer, whose sums plus 1 and plus 2 are formed from the
+flop.
+
+The head slot is also kept as a one-hot register that moves with the head.
+It selects the rows of the head and of the entry after it (the next bit), so
+the select needs no decoder and drives about 180 loads per bit.
 
 =====================  ========================================================
 case                   hold
@@ -167,8 +214,8 @@ store after the head   group 0 waits while the count has no room for it and
 =====================  ========================================================
 
 An ordered store with no groups is held like a fence. The room checks use the
-registered count and ignore an acknowledge of the same cycle, which is
-conservative by one cycle.
+count at the start of the cycle and ignore an acknowledge of the same cycle,
+which is conservative by one cycle.
 
 The commit port is registered: slot 0 is the head and slot 1 the entry after
 it, with destination and class from the window slot. The number of groups
@@ -182,9 +229,14 @@ Ordering
 --------
 
 ``vrob_order`` holds the 6-bit store count. ``store_ack_valid`` is registered
-before use. In each cycle the count adds the stores counted by commit (at most
-two) and by the precise merge, and subtracts the registered acknowledge if the
-count is not zero. A flush does not touch it.
+before use. The stores counted by commit (at most two) are registered as a
+pending increment, and the count is the sum of a counted register and the
+pending increment. In each cycle the counted register takes the count, adds
+the store counted by the precise merge and subtracts the registered
+acknowledge if the count is not zero. The count is therefore the same in
+every cycle as with a single register, while commit's increment goes
+straight into a flop instead of through an adder. A flush does not touch
+either register.
 
 Release
 -------
@@ -206,6 +258,14 @@ the head that the prefix was computed from, or in the prefix. The distance of
 the drain pointer from that head is kept in flops, formed from the pointer step
 at the end of each cycle, so the check needs no subtraction.
 
+The tag count, tag 0 and tag-0 flag of the entry at the drain pointer and of
+the next entry are held in flops in the release unit, so the drain decision
+starts from flops and not from the per-entry multiplexers. The two entries
+after them are read from the per-entry flops at rows kept in flops, and the
+copies shift by the pointer's step at each edge. Every copy takes the
+dispatch write and the tag-0 marks of its entry at the same edge as the
+per-entry flops do, so the copies always equal them.
+
 A per-entry flag records that tag 0 was sent, because the report-made slot
 can send it before the drain pointer arrives. The old-tag macro is read every
 cycle at the drain pointer's next value, so the row of the entry being drained
@@ -226,14 +286,16 @@ raises ``scalar_valid``. A store that faults in group 0 above element 0 is
 counted at this point, and the report then waits for room in the count (and
 for a count of 0 if it is an ordered store).
 
-``scalar_flush`` is registered as the internal flush. The flush discards
-every entry from the head on, which is every entry not yet retired, since the
+``scalar_flush`` is registered as the internal flush. The flush discards every
+entry from the head on, which is every entry not yet retired, since the
 faulting entry is the head. At the flush edge the tail, the written-entry
 pointer and the refill read pointer return to the head, and the window, the
 queue, the reads in flight, the coalescer stage and the lane buffers are
-cleared. Writes of the flush cycle are dropped. The drain pointer, the tag-0
-flags and the store count are left alone, so tags of retired entries are
-still returned.
+cleared. Writes of the flush cycle are dropped. The lane buffers still offer
+their reports in the flush cycle, and the coalescer drops every report that it
+takes then, so the flush reaches the lane buffers only at their skid count and
+ready flops. The drain pointer, the tag-0 flags and the store count are left
+alone, so tags of retired entries are still returned.
 
 Allocator
 ---------
@@ -281,8 +343,8 @@ Clock gating
 ================================  ========================================  =====
 gated group                       enable                                    flops
 ================================  ========================================  =====
-window slot rows and fields       slot loads, or a report within two        146
-                                  entries of the window range
+window slot rows and fields       slot loads, or a report to an entry in    146
+                                  the window range
 refill queue row                  row fills, or a report to its entry       153
 coalescer write stage             an entry was picked                       177
 per-entry dispatch fields         dispatch to the entry, or reset           30
@@ -300,49 +362,63 @@ before technology mapping, buffering and scan.
 ==================  ===========
 module              cells
 ==================  ===========
-vrob_refill         11,303
-vrob_window         10,918
-vrob_alloc          7,452
-vrob_coalesce       7,022
-vrob_release        6,608
-vrob_commit         4,043
+vrob_refill         11,019
+vrob_window         6,144
+vrob_alloc          7,449
+vrob_coalesce       7,071
+vrob_release        6,897
+vrob_commit         3,939
 vrob_lane_buffer    196 (x8)
 vrob_ring (all)     852
 vrob_precise        130
-vrob_order          51
+vrob_order          65
 vrob (top)          256
-total               50,364
+total               45,551
 ==================  ===========
 
-The same run at depths 4 and 16, before the commit decision was reduced to
-one shifter, gave 44,203 and 71,058 cells. The window and commit grow with the
-depth, and the rest does not. A flat mapping to the ASAP7 LVT cells (``abc``
-on the slow-corner libraries) gives 38,211 instances at depth 8, of which
-9,200 are flops and 143 are clock gates, before buffering and scan.
+The same run gives 41,164 cells at depth 4 and 55,648 at depth 16. The window
+and commit grow with the depth, and the rest does not. A flat mapping to the
+ASAP7 LVT cells (``abc`` on the slow-corner libraries) gives 40,505 instances
+at depth 8, of which 9,229 are flops and 143 are clock gates, before
+buffering and scan.
 
 Known weak points
 -----------------
 
-A first timing estimate was made with OpenSTA on that mapped netlist, after
-OpenROAD resizing without placement or wire load, with the port budgets of
-the specification and 30 ps of uncertainty. It is optimistic, since wires
-are left out. The worst slack was -49 ps, on these paths:
+The commit decision and the release drain decision are the one-cycle loops
+that the plan fixes. Their paths were shortened by these changes:
 
-=============================================  ==========================
-path                                           slack (ps, no wires)
-=============================================  ==========================
-release drain decision to the old-tag read     -49
-address
-commit decision to a window commit point       -47
-release drain decision to the drain pointer    -42
-commit decision (retire count) to the window   -34
-row loads
-=============================================  ==========================
+- the window slots freed by retirement, and the queue pop, are loaded one
+  edge late from the head flop, so the decision no longer reaches the row
+  multiplexers;
+- the head's commit point is one register, and the head slot is kept one-hot;
+- commit's store increment is registered as pending;
+- the drain decision starts from flop copies of the tag fields of its two
+  entries;
+- the flush is kept out of the lane buffers' report path.
 
-Both are the one-cycle loops that the plan fixes: the commit decision feeds
-the next window, and the drain decision feeds the next old-tag read. If they
-do not close after placement, the leading-ones count of each slot can be
-registered one cycle after the row update, which adds a cycle between a report
-and its commit without changing the commit rate or the release bound. The
-drain can likewise decide from registered counts of the two entries at the
-pointer.
+Placed timing was run with the project's flow through detailed placement
+(slow corner, ideal clocks, 5% OCV, 30 ps uncertainty) on the RTL before
+and after these changes. The outline was not the same in the two runs (core
+utilization 50.9% and 52.4%).
+
+========================================  ==========  ==========
+figure                                    before      after
+========================================  ==========  ==========
+worst setup slack                         -101.9 ps   +48.6 ps
+total negative slack                      -162.8 ns   0
+commit decision, worst endpoint           -101.9 ps   +97.4 ps
+release drain pointer, worst path         +40.6 ps    +238.9 ps
+drain pointer to the old-tag address      +137.5 ps   +341.5 ps
+lane skid buffers, worst path             -13.5 ps    +95.7 ps
+refill read select to the read stage      +200.0 ps   +331.8 ps
+placed cells (without fill and taps)      56,750      53,415
+========================================  ==========  ==========
+
+The worst path after the changes runs from the coalescer's registered fault
+entry through the lowest-faulting-group multiplexer (128 entries) and its
+compare to the enable of every entry's lowest-group flops (+48.6 ps). The
+next are the lane skid buffers, whose load enables depend on the coalescer's
+pick (+95.7 ps), and the commit decision, which now starts at the sum of the
+store count and its pending increment (+97.4 ps). Clock tree and routing
+have not been run on this RTL.

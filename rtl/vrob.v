@@ -125,17 +125,14 @@ module vrob #(
     wire [WINDOW_DEPTH-1:0]    slot_loaded;
     wire [64*WINDOW_DEPTH-1:0] slot_done;
     wire [64*WINDOW_DEPTH-1:0] slot_fault;
-    wire [7*WINDOW_DEPTH-1:0]  slot_point;
     wire [7*WINDOW_DEPTH-1:0]  slot_groups;
     wire [3*WINDOW_DEPTH-1:0]  slot_class;
     wire [8*WINDOW_DEPTH-1:0]  slot_dest;
+    wire [WINDOW_DEPTH-1:0]    slot_retire;
     wire [WINDOW_DEPTH-1:0]    release_prefix;
     wire [1:0]                 report_release;
     wire [13:0]                report_release_entry;
 
-    wire [1:0]    retire_count;
-    wire [7:0]    head_commit_take;
-    wire [7:0]    next_commit_take;
     wire [1:0]    store_count_increment;
     wire          stop;
     wire          stop_group_zero;
@@ -170,6 +167,7 @@ module vrob #(
     wire          old_tag_write_enable;
     wire [6:0]    old_tag_write_addr;
     wire [63:0]   old_tag_write_data;
+    wire [3:0]    tag_count_write_data;
 
     // Lane links
     generate
@@ -294,7 +292,8 @@ module vrob #(
         .payload_high_write_data (payload_high_write_data),
         .old_tag_write_enable    (old_tag_write_enable),
         .old_tag_write_addr      (old_tag_write_addr),
-        .old_tag_write_data      (old_tag_write_data)
+        .old_tag_write_data      (old_tag_write_data),
+        .tag_count_write_data    (tag_count_write_data)
     );
 
     // Head window
@@ -307,9 +306,7 @@ module vrob #(
         .flush                (flush),
         .scan_enable          (scan_en),
         .head                 (head),
-        .retire_count         (retire_count),
-        .head_commit_take     (head_commit_take),
-        .next_commit_take     (next_commit_take),
+        .slot_retire          (slot_retire),
         .alloc_tail           (alloc_tail),
         .write_valid          (write_valid),
         .write_entry          (write_entry),
@@ -327,7 +324,6 @@ module vrob #(
         .slot_loaded          (slot_loaded),
         .slot_done            (slot_done),
         .slot_fault           (slot_fault),
-        .slot_point           (slot_point),
         .slot_groups          (slot_groups),
         .slot_class           (slot_class),
         .slot_dest            (slot_dest),
@@ -338,8 +334,7 @@ module vrob #(
 
     // Commit
     vrob_commit #(
-        .WINDOW_DEPTH (WINDOW_DEPTH),
-        .SLOT_BITS    (SLOT_BITS)
+        .WINDOW_DEPTH (WINDOW_DEPTH)
     ) commit (
         .clk                   (core_clk),
         .reset                 (core_reset),
@@ -347,7 +342,6 @@ module vrob #(
         .slot_loaded           (slot_loaded),
         .slot_done             (slot_done),
         .slot_fault            (slot_fault),
-        .slot_point            (slot_point),
         .slot_groups           (slot_groups),
         .slot_class            (slot_class),
         .slot_dest             (slot_dest),
@@ -355,9 +349,7 @@ module vrob #(
         .room_one              (room_one),
         .room_two              (room_two),
         .head                  (head),
-        .retire_count          (retire_count),
-        .head_commit_take      (head_commit_take),
-        .next_commit_take      (next_commit_take),
+        .slot_retire           (slot_retire),
         .store_count_increment (store_count_increment),
         .stop                  (stop),
         .stop_group_zero       (stop_group_zero),
@@ -397,6 +389,10 @@ module vrob #(
         .entry_tag_zero       (entry_tag_zero),
         .entry_tag_count      (entry_tag_count),
         .entry_tag_zero_sent  (entry_tag_zero_sent),
+        .entry_write_valid    (old_tag_write_enable),
+        .entry_write_entry    (old_tag_write_addr),
+        .entry_write_tag      (old_tag_write_data[7:0]),
+        .entry_write_count    (tag_count_write_data),
         .sent_valid           (sent_valid),
         .sent_entry           (sent_entry),
         .old_tag_read_enable  (old_tag_read_enable),

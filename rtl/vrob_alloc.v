@@ -48,7 +48,8 @@ module vrob_alloc (
     output wire [63:0]   payload_high_write_data,
     output wire          old_tag_write_enable,
     output wire [6:0]    old_tag_write_addr,
-    output wire [63:0]   old_tag_write_data
+    output wire [63:0]   old_tag_write_data,
+    output wire [3:0]    tag_count_write_data
 );
 
     localparam [6:0] NO_FAULT = 7'd64;
@@ -159,6 +160,7 @@ module vrob_alloc (
     assign old_tag_write_enable = stage_valid;
     assign old_tag_write_addr = stage_entry;
     assign old_tag_write_data = stage_old_tags;
+    assign tag_count_write_data = stage_tag_count;
 
     // Per-entry status
     generate

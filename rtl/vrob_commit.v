@@ -1,8 +1,7 @@
 // Commit decision
 
 module vrob_commit #(
-    parameter WINDOW_DEPTH = 8,
-    parameter SLOT_BITS = 3
+    parameter WINDOW_DEPTH = 8
 ) (
     input  wire                       clk,
     input  wire                       reset,
@@ -11,7 +10,6 @@ module vrob_commit #(
     input  wire [WINDOW_DEPTH-1:0]    slot_loaded,
     input  wire [64*WINDOW_DEPTH-1:0] slot_done,
     input  wire [64*WINDOW_DEPTH-1:0] slot_fault,
-    input  wire [7*WINDOW_DEPTH-1:0]  slot_point,
     input  wire [7*WINDOW_DEPTH-1:0]  slot_groups,
     input  wire [3*WINDOW_DEPTH-1:0]  slot_class,
     input  wire [8*WINDOW_DEPTH-1:0]  slot_dest,
@@ -21,9 +19,7 @@ module vrob_commit #(
     input  wire                       room_two,
 
     output reg  [7:0]                 head,
-    output wire [1:0]                 retire_count,
-    output wire [7:0]                 head_commit_take,
-    output wire [7:0]                 next_commit_take,
+    output wire [WINDOW_DEPTH-1:0]    slot_retire,
     output wire [1:0]                 store_count_increment,
 
     output reg                        stop,
@@ -42,45 +38,67 @@ module vrob_commit #(
     localparam [2:0] CLASS_ORDERED = 3'd3;
     localparam [2:0] CLASS_FENCE = 3'd4;
 
+    // Head slot, also kept one-hot
+    // The one-hot copy selects the rows of the head and the entry after it,
+    // so the select needs no decoder and a shallow buffer tree.
+    reg  [WINDOW_DEPTH-1:0] head_select;
+    wire [WINDOW_DEPTH-1:0] next_select;
+
+    assign next_select = {head_select[WINDOW_DEPTH-2:0], head_select[WINDOW_DEPTH-1]};
 
     // Select the head and the entry after it
-    wire [SLOT_BITS-1:0] head_slot;
-    wire [SLOT_BITS-1:0] next_slot;
+    reg         head_loaded;
+    reg  [63:0] head_done;
+    reg  [63:0] head_fault;
+    reg  [6:0]  head_groups;
+    reg  [2:0]  head_class;
+    reg  [7:0]  head_dest;
+    reg         next_loaded;
+    reg  [7:0]  next_done;
+    reg  [7:0]  next_fault;
+    reg  [6:0]  next_groups;
+    reg  [2:0]  next_class;
+    reg  [7:0]  next_dest;
 
-    assign head_slot = head[SLOT_BITS-1:0];
-    assign next_slot = head_slot + 1'b1;
+    always @* begin : select_rows
+        integer slot;
 
-    wire        head_loaded;
-    wire [63:0] head_done;
-    wire [63:0] head_fault;
-    wire [6:0]  head_point;
-    wire [6:0]  head_groups;
-    wire [2:0]  head_class;
-    wire [7:0]  head_dest;
-    wire        next_loaded;
-    wire [7:0]  next_done;
-    wire [7:0]  next_fault;
-    wire [6:0]  next_groups;
-    wire [2:0]  next_class;
-    wire [7:0]  next_dest;
+        head_loaded = 1'b0;
+        head_done = 64'd0;
+        head_fault = 64'd0;
+        head_groups = 7'd0;
+        head_class = 3'd0;
+        head_dest = 8'd0;
+        next_loaded = 1'b0;
+        next_done = 8'd0;
+        next_fault = 8'd0;
+        next_groups = 7'd0;
+        next_class = 3'd0;
+        next_dest = 8'd0;
+        for (slot = 0; slot < WINDOW_DEPTH; slot = slot + 1) begin
+            head_loaded = head_loaded | (head_select[slot] & slot_loaded[slot]);
+            head_done = head_done | ({64{head_select[slot]}} & slot_done[64*slot +: 64]);
+            head_fault = head_fault | ({64{head_select[slot]}} & slot_fault[64*slot +: 64]);
+            head_groups = head_groups | ({7{head_select[slot]}} & slot_groups[7*slot +: 7]);
+            head_class = head_class | ({3{head_select[slot]}} & slot_class[3*slot +: 3]);
+            head_dest = head_dest | ({8{head_select[slot]}} & slot_dest[8*slot +: 8]);
+            next_loaded = next_loaded | (next_select[slot] & slot_loaded[slot]);
+            next_done = next_done | ({8{next_select[slot]}} & slot_done[64*slot +: 8]);
+            next_fault = next_fault | ({8{next_select[slot]}} & slot_fault[64*slot +: 8]);
+            next_groups = next_groups | ({7{next_select[slot]}} & slot_groups[7*slot +: 7]);
+            next_class = next_class | ({3{next_select[slot]}} & slot_class[3*slot +: 3]);
+            next_dest = next_dest | ({8{next_select[slot]}} & slot_dest[8*slot +: 8]);
+        end
+    end
 
-    assign head_loaded = slot_loaded[head_slot];
-    assign head_done = slot_done[64*head_slot +: 64];
-    assign head_fault = slot_fault[64*head_slot +: 64];
-    assign head_point = slot_point[7*head_slot +: 7];
-    assign head_groups = slot_groups[7*head_slot +: 7];
-    assign head_class = slot_class[3*head_slot +: 3];
-    assign head_dest = slot_dest[8*head_slot +: 8];
-    assign next_loaded = slot_loaded[next_slot];
-    assign next_done = slot_done[64*next_slot +: 8];
-    assign next_fault = slot_fault[64*next_slot +: 8];
-    assign next_groups = slot_groups[7*next_slot +: 7];
-    assign next_class = slot_class[3*next_slot +: 3];
-    assign next_dest = slot_dest[8*next_slot +: 8];
+    // Commit point of the head
+    // Only the head can have committed part of its groups, because the entry
+    // after it commits only with a retiring head and is the head next cycle.
+    // One register therefore serves every slot, and it is ready at the start
+    // of the cycle for the shift below.
+    reg [6:0] head_point;
 
     // Leading committable groups from the head's commit point
-    // The entry after the head commits only with a retiring head, so its
-    // commit point is always 0 and it needs no shift.
     wire [63:0] head_clean;
     wire [63:0] head_shifted;
     wire [6:0]  head_remaining;
@@ -165,17 +183,58 @@ module vrob_commit #(
         end
     endfunction
 
-    assign head_commit_take = head_take;
-    assign next_commit_take = next_take;
-    assign retire_count = {head_retire & next_retire, head_retire ^ next_retire};
+    assign slot_retire = ({WINDOW_DEPTH{head_retire}} & head_select) | ({WINDOW_DEPTH{next_retire}} & next_select);
     assign store_count_increment = {head_counted & next_counted, head_counted ^ next_counted};
 
     // Advance the head
+    // Every sum comes from the flops, and the retirements only pick one.
+    wire [7:0]              head_one;
+    wire [7:0]              head_two;
+    wire [WINDOW_DEPTH-1:0] select_two;
+
+    assign head_one = head + 8'd1;
+    assign head_two = head + 8'd2;
+    assign select_two = {next_select[WINDOW_DEPTH-2:0], next_select[WINDOW_DEPTH-1]};
+
     always @(posedge clk) begin
         if (reset) begin
             head <= 8'd0;
+            head_select <= {{(WINDOW_DEPTH-1){1'b0}}, 1'b1};
+        end else if (next_retire) begin
+            head <= head_two;
+            head_select <= select_two;
+        end else if (head_retire) begin
+            head <= head_one;
+            head_select <= next_select;
+        end
+    end
+
+    // Advance the commit point
+    // The taken groups (a thermometer code) pick one of the sums formed from
+    // the flop, to keep an adder off the decision.
+    reg [6:0] head_advanced;
+    reg [6:0] next_advanced;
+
+    always @* begin : advance
+        integer index;
+
+        head_advanced = {7{~head_take[0]}} & head_point;
+        next_advanced = 7'd0;
+        for (index = 1; index < 8; index = index + 1) begin
+            head_advanced = head_advanced | ({7{head_take[index-1] & ~head_take[index]}} & (head_point + index[6:0]));
+            next_advanced = next_advanced | ({7{next_take[index-1] & ~next_take[index]}} & index[6:0]);
+        end
+        head_advanced = head_advanced | ({7{head_take[7]}} & (head_point + 7'd8));
+        next_advanced = next_advanced | ({7{next_take[7]}} & 7'd8);
+    end
+
+    always @(posedge clk) begin
+        if (reset | flush | next_retire) begin
+            head_point <= 7'd0;
+        end else if (head_retire) begin
+            head_point <= next_advanced;
         end else begin
-            head <= head + {6'd0, retire_count};
+            head_point <= head_advanced;
         end
     end
 
@@ -186,7 +245,7 @@ module vrob_commit #(
             retired_count <= 2'd0;
         end else begin
             commit_valid <= {next_retire, head_retire};
-            retired_count <= retire_count;
+            retired_count <= {head_retire & next_retire, head_retire ^ next_retire};
         end
     end
 

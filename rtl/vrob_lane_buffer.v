@@ -51,8 +51,10 @@ module vrob_lane_buffer (
     end
 
     // Offer the oldest report
-    assign input_live = input_valid & input_shown & ~flush;
-    assign report_valid = (skid_count != 2'd0) ? ~flush : input_live;
+    // The flush is left out here because the coalescer drops every report
+    // that it takes in the flush cycle, and the skid empties at that edge.
+    assign input_live = input_valid & input_shown;
+    assign report_valid = (skid_count != 2'd0) | input_live;
     assign report = (skid_count != 2'd0) ? skid_first : input_report;
 
     // Park what was not taken

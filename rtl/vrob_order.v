@@ -8,7 +8,7 @@ module vrob_order (
     input  wire [1:0] commit_increment,
     input  wire       fault_increment,
 
-    output reg  [5:0] store_count,
+    output wire [5:0] store_count,
     output wire       count_zero,
     output wire       room_one,
     output wire       room_two
@@ -26,18 +26,25 @@ module vrob_order (
     end
 
     // Count stores still to be acknowledged
-    // An acknowledge at zero is dropped, and a flush leaves the count alone.
+    // Commit's increment is registered as pending and added one cycle later,
+    // which keeps the adder off the commit decision. The count that every
+    // check sees is the sum of both, formed from flops, so it is exact in
+    // every cycle. An acknowledge at zero is dropped, and a flush leaves the
+    // count alone.
+    reg  [5:0] counted;
+    reg  [1:0] pending;
     wire       release_one;
-    wire [6:0] raised;
 
+    assign store_count = counted + {4'd0, pending};
     assign release_one = acknowledge & (store_count != 6'd0);
-    assign raised = {1'b0, store_count} + {5'd0, commit_increment} + {6'd0, fault_increment};
 
     always @(posedge clk) begin
         if (reset) begin
-            store_count <= 6'd0;
+            counted <= 6'd0;
+            pending <= 2'd0;
         end else begin
-            store_count <= raised[5:0] - {5'd0, release_one};
+            counted <= store_count + {5'd0, fault_increment} - {5'd0, release_one};
+            pending <= commit_increment;
         end
     end
 

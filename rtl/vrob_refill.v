@@ -9,7 +9,6 @@ module vrob_refill #(
     input  wire          scan_enable,
 
     input  wire [7:0]    head,
-    input  wire [1:0]    retire_count,
     input  wire [7:0]    alloc_tail,
 
     input  wire [1:0]    write_valid,
@@ -45,11 +44,17 @@ module vrob_refill #(
     // Read ahead over written entries
     reg  [7:0] read_pointer;
     wire [7:0] read_second;
+    wire [7:0] read_third;
+    wire [7:0] read_fourth;
+    wire [7:0] head_second;
     wire [1:0] room;
     wire       issue_first;
     wire       issue_second;
 
     assign read_second = read_pointer + 8'd1;
+    assign read_third = read_pointer + 8'd2;
+    assign read_fourth = read_pointer + 8'd3;
+    assign head_second = head + 8'd1;
     assign issue_first = (read_pointer != alloc_tail) & room[read_pointer[0]];
     assign issue_second = issue_first & (read_second != alloc_tail) & room[read_second[0]];
 
@@ -58,37 +63,59 @@ module vrob_refill #(
             read_pointer <= 8'd0;
         end else if (flush) begin
             read_pointer <= head;
-        end else begin
-            read_pointer <= read_pointer + {7'd0, issue_first} + {7'd0, issue_second};
+        end else if (issue_second) begin
+            read_pointer <= read_third;
+        end else if (issue_first) begin
+            read_pointer <= read_second;
         end
     end
 
-    // Test against each window end and let the retire count pick late
+    // Window range from the head flop
+    // Slots freed by this cycle's retirements are loaded one edge later, so
+    // that the commit decision does not reach the row multiplexers.
     localparam [6:0] DEPTH = WINDOW_DEPTH;
-
-    function within_window;
-        input [6:0] offset;
-        input [1:0] retiring;
-        begin
-            case (retiring)
-                2'd0: within_window = (offset < DEPTH);
-                2'd1: within_window = (offset < DEPTH + 7'd1);
-                default: within_window = (offset < DEPTH + 7'd2);
-            endcase
-        end
-    endfunction
 
     generate
         for (parity = 0; parity < 2; parity = parity + 1) begin : bank
+            localparam [0:0] BANK_PARITY = parity;
+
+            // Keep the row of this bank's next read in its own flops
+            // The row is that of the pointer (odd bank) or of the pointer
+            // plus one (even bank). Holding it in flops keeps the adder and
+            // the parity select off the select of the per-entry multiplexers.
+            reg  [5:0] issue_row;
+            wire [7:0] row_stay;
+            wire [7:0] row_first;
+            wire [7:0] row_second;
+            wire [7:0] row_flush;
+
+            assign row_stay = (parity == 0) ? read_second : read_pointer;
+            assign row_first = (parity == 0) ? read_third : read_second;
+            assign row_second = (parity == 0) ? read_fourth : read_third;
+            assign row_flush = (parity == 0) ? head_second : head;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    issue_row <= 6'd0;
+                end else if (flush) begin
+                    issue_row <= row_flush[6:1];
+                end else if (issue_second) begin
+                    issue_row <= row_second[6:1];
+                end else if (issue_first) begin
+                    issue_row <= row_first[6:1];
+                end else begin
+                    issue_row <= row_stay[6:1];
+                end
+            end
 
             // Issue one read a bank
             wire       issue;
             wire [6:0] issue_entry;
 
             assign issue = (issue_first & (read_pointer[0] == parity)) | (issue_second & (read_second[0] == parity));
-            assign issue_entry = (read_pointer[0] == parity) ? read_pointer[6:0] : read_second[6:0];
+            assign issue_entry = {issue_row, BANK_PARITY};
             assign bank_read_enable[parity] = issue & ~flush;
-            assign bank_read_addr[6*parity +: 6] = issue_entry[6:1];
+            assign bank_read_addr[6*parity +: 6] = issue_row;
 
             // Pick this parity's write
             wire [6:0]  this_write_entry;
@@ -134,10 +161,6 @@ module vrob_refill #(
                 assign bank_dest[8*row +: 8] = entry_dest[8*(2*row+parity) +: 8];
             end
 
-            wire [5:0] issue_row;
-
-            assign issue_row = issue_entry[6:1];
-
             // A read of a fresh row, or of a row whose whole-row write is at
             // the same edge, returns stale data and is replaced by zeros.
             always @(posedge clk) begin
@@ -166,7 +189,7 @@ module vrob_refill #(
             wire       arrival_inside;
 
             assign arrival_offset = flight_entry - head[6:0];
-            assign arrival_inside = flight_valid & within_window(arrival_offset, retire_count);
+            assign arrival_inside = flight_valid & (arrival_offset < DEPTH);
 
             // Track the queue
             reg  [1:0] queue_count;
@@ -188,7 +211,7 @@ module vrob_refill #(
 
             assign front_entry = row_entry[7*queue_read +: 7];
             assign front_offset = front_entry - head[6:0];
-            assign pop = (queue_count != 2'd0) & within_window(front_offset, retire_count);
+            assign pop = (queue_count != 2'd0) & (front_offset < DEPTH);
             assign push = flight_valid & ~arrival_inside;
 
             assign room[parity] = ({1'b0, queue_count} + {2'b00, flight_valid}) < 3'd3;

@@ -15,6 +15,10 @@ module vrob_release #(
     input  wire [1023:0]           entry_tag_zero,
     input  wire [511:0]            entry_tag_count,
     input  wire [127:0]            entry_tag_zero_sent,
+    input  wire                    entry_write_valid,
+    input  wire [6:0]              entry_write_entry,
+    input  wire [7:0]              entry_write_tag,
+    input  wire [3:0]              entry_write_count,
     output wire [3:0]              sent_valid,
     output wire [27:0]             sent_entry,
 
@@ -84,6 +88,8 @@ module vrob_release #(
     // Entries at the drain pointer
     wire [6:0] first_entry;
     wire [6:0] second_entry;
+    wire [6:0] third_entry;
+    wire [6:0] fourth_entry;
     wire [7:0] first_offset;
     wire [7:0] second_offset;
     wire       first_releasable;
@@ -91,21 +97,32 @@ module vrob_release #(
 
     assign first_entry = drain[6:0];
     assign second_entry = drain[6:0] + 7'd1;
+    assign third_entry = drain[6:0] + 7'd2;
+    assign fourth_entry = drain[6:0] + 7'd3;
     assign first_offset = drain_offset;
     assign second_offset = drain_offset_next;
     assign first_releasable = first_offset[7] | ((first_offset < DEPTH) & prefix[first_entry[SLOT_BITS-1:0]]);
     assign second_releasable = second_offset[7] | ((second_offset < DEPTH) & prefix[second_entry[SLOT_BITS-1:0]]);
 
-    wire [3:0] first_count;
-    wire [7:0] first_tag;
+    // Tag fields of the two entries at the pointer, held in flops
+    // The drain decision starts from these copies and not from the per-entry
+    // multiplexers, whose select would need a deep buffer tree. The copies
+    // follow every write of the per-entry fields, so they always equal them.
+    reg  [3:0] first_count;
+    reg  [7:0] first_tag;
+    reg        first_was_sent;
+    reg  [3:0] second_count;
+    reg  [7:0] second_tag;
+    reg        second_was_sent;
     wire       first_sent;
-    wire [3:0] second_count;
-    wire [7:0] second_tag;
     wire       second_sent;
 
-    // The odd entry of the pair is always at drain / 2
-    wire [5:0] even_pair;
-    wire [5:0] odd_pair;
+    assign first_sent = first_was_sent | (fast_valid[0] & (fast_entry[6:0] == first_entry)) | (fast_valid[1] & (fast_entry[13:7] == first_entry));
+    assign second_sent = second_was_sent | (fast_valid[0] & (fast_entry[6:0] == second_entry)) | (fast_valid[1] & (fast_entry[13:7] == second_entry));
+
+    // Read the two entries after them, one from each parity
+    reg  [5:0] even_row;
+    reg  [5:0] odd_row;
     wire [3:0] even_count;
     wire [7:0] even_tag;
     wire       even_was_sent;
@@ -113,21 +130,26 @@ module vrob_release #(
     wire [7:0] odd_tag;
     wire       odd_was_sent;
 
-    assign odd_pair = drain[6:1];
-    assign even_pair = drain[6:1] + {5'd0, drain[0]};
-    assign even_count = even_tag_count[4*even_pair +: 4];
-    assign even_tag = even_tag_zero[8*even_pair +: 8];
-    assign even_was_sent = even_sent[even_pair];
-    assign odd_count = odd_tag_count[4*odd_pair +: 4];
-    assign odd_tag = odd_tag_zero[8*odd_pair +: 8];
-    assign odd_was_sent = odd_sent[odd_pair];
+    assign even_count = even_tag_count[4*even_row +: 4];
+    assign even_tag = even_tag_zero[8*even_row +: 8];
+    assign even_was_sent = even_sent[even_row];
+    assign odd_count = odd_tag_count[4*odd_row +: 4];
+    assign odd_tag = odd_tag_zero[8*odd_row +: 8];
+    assign odd_was_sent = odd_sent[odd_row];
 
-    assign first_count = drain[0] ? odd_count : even_count;
-    assign first_tag = drain[0] ? odd_tag : even_tag;
-    assign first_sent = (drain[0] ? odd_was_sent : even_was_sent) | (fast_valid[0] & (fast_entry[6:0] == first_entry)) | (fast_valid[1] & (fast_entry[13:7] == first_entry));
-    assign second_count = drain[0] ? even_count : odd_count;
-    assign second_tag = drain[0] ? even_tag : odd_tag;
-    assign second_sent = (drain[0] ? even_was_sent : odd_was_sent) | (fast_valid[0] & (fast_entry[6:0] == second_entry)) | (fast_valid[1] & (fast_entry[13:7] == second_entry));
+    wire [3:0] third_count;
+    wire [7:0] third_tag;
+    wire       third_was_sent;
+    wire [3:0] fourth_count;
+    wire [7:0] fourth_tag;
+    wire       fourth_was_sent;
+
+    assign third_count = drain[0] ? odd_count : even_count;
+    assign third_tag = drain[0] ? odd_tag : even_tag;
+    assign third_was_sent = drain[0] ? odd_was_sent : even_was_sent;
+    assign fourth_count = drain[0] ? even_count : odd_count;
+    assign fourth_tag = drain[0] ? even_tag : odd_tag;
+    assign fourth_was_sent = drain[0] ? even_was_sent : odd_was_sent;
 
     // Slots left after the report-made entries
     wire [1:0] free_slots;
@@ -197,6 +219,104 @@ module vrob_release #(
             end else begin
                 next_tag <= next_tag + {1'b0, first_row_tags};
             end
+        end
+    end
+
+    // Step the rows read for the two entries after the pointer
+    wire [6:0] drain_four;
+    wire [6:0] drain_five;
+
+    assign drain_four = drain[6:0] + 7'd4;
+    assign drain_five = drain[6:0] + 7'd5;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            even_row <= 6'd1;
+            odd_row <= 6'd1;
+        end else if (second_done) begin
+            even_row <= drain_five[6:1];
+            odd_row <= drain_four[6:1];
+        end else if (first_done) begin
+            even_row <= drain_four[6:1];
+            odd_row <= fourth_entry[6:1];
+        end else begin
+            even_row <= fourth_entry[6:1];
+            odd_row <= third_entry[6:1];
+        end
+    end
+
+    // Bring each entry's fields up to date with this edge's writes
+    // A dispatch write wins over a sent mark, as in the per-entry flops.
+    wire       first_written;
+    wire       second_written;
+    wire       third_written;
+    wire       fourth_written;
+    wire [3:0] first_count_new;
+    wire [7:0] first_tag_new;
+    wire       first_sent_new;
+    wire [3:0] second_count_new;
+    wire [7:0] second_tag_new;
+    wire       second_sent_new;
+    wire [3:0] third_count_new;
+    wire [7:0] third_tag_new;
+    wire       third_sent_new;
+    wire [3:0] fourth_count_new;
+    wire [7:0] fourth_tag_new;
+    wire       fourth_sent_new;
+
+    assign first_written = entry_write_valid & (entry_write_entry == first_entry);
+    assign second_written = entry_write_valid & (entry_write_entry == second_entry);
+    assign third_written = entry_write_valid & (entry_write_entry == third_entry);
+    assign fourth_written = entry_write_valid & (entry_write_entry == fourth_entry);
+
+    assign first_count_new = first_written ? entry_write_count : first_count;
+    assign first_tag_new = first_written ? entry_write_tag : first_tag;
+    assign first_sent_new = ~first_written & (first_sent | first_zero);
+    assign second_count_new = second_written ? entry_write_count : second_count;
+    assign second_tag_new = second_written ? entry_write_tag : second_tag;
+    assign second_sent_new = ~second_written & (second_sent | second_zero);
+    assign third_count_new = third_written ? entry_write_count : third_count;
+    assign third_tag_new = third_written ? entry_write_tag : third_tag;
+    assign third_sent_new = ~third_written & (third_was_sent | (fast_valid[0] & (fast_entry[6:0] == third_entry)) | (fast_valid[1] & (fast_entry[13:7] == third_entry)));
+    assign fourth_count_new = fourth_written ? entry_write_count : fourth_count;
+    assign fourth_tag_new = fourth_written ? entry_write_tag : fourth_tag;
+    assign fourth_sent_new = ~fourth_written & (fourth_was_sent | (fast_valid[0] & (fast_entry[6:0] == fourth_entry)) | (fast_valid[1] & (fast_entry[13:7] == fourth_entry)));
+
+    // Shift the copies with the pointer
+    always @(posedge clk) begin
+        if (reset) begin
+            first_count <= 4'd0;
+            first_was_sent <= 1'b0;
+            second_count <= 4'd0;
+            second_was_sent <= 1'b0;
+        end else if (second_done) begin
+            first_count <= third_count_new;
+            first_was_sent <= third_sent_new;
+            second_count <= fourth_count_new;
+            second_was_sent <= fourth_sent_new;
+        end else if (first_done) begin
+            first_count <= second_count_new;
+            first_was_sent <= second_sent_new;
+            second_count <= third_count_new;
+            second_was_sent <= third_sent_new;
+        end else begin
+            first_count <= first_count_new;
+            first_was_sent <= first_sent_new;
+            second_count <= second_count_new;
+            second_was_sent <= second_sent_new;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (second_done) begin
+            first_tag <= third_tag_new;
+            second_tag <= fourth_tag_new;
+        end else if (first_done) begin
+            first_tag <= second_tag_new;
+            second_tag <= third_tag_new;
+        end else begin
+            first_tag <= first_tag_new;
+            second_tag <= second_tag_new;
         end
     end
 

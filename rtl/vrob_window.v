@@ -10,9 +10,7 @@ module vrob_window #(
     input  wire                      scan_enable,
 
     input  wire [7:0]                head,
-    input  wire [1:0]                retire_count,
-    input  wire [7:0]                head_commit_take,
-    input  wire [7:0]                next_commit_take,
+    input  wire [WINDOW_DEPTH-1:0]   slot_retire,
     input  wire [7:0]                alloc_tail,
 
     input  wire [1:0]                write_valid,
@@ -34,7 +32,6 @@ module vrob_window #(
     output wire [WINDOW_DEPTH-1:0]    slot_loaded,
     output wire [64*WINDOW_DEPTH-1:0] slot_done,
     output wire [64*WINDOW_DEPTH-1:0] slot_fault,
-    output wire [7*WINDOW_DEPTH-1:0]  slot_point,
     output wire [7*WINDOW_DEPTH-1:0]  slot_groups,
     output wire [3*WINDOW_DEPTH-1:0]  slot_class,
     output wire [8*WINDOW_DEPTH-1:0]  slot_dest,
@@ -64,7 +61,6 @@ module vrob_window #(
         .flush            (flush),
         .scan_enable      (scan_enable),
         .head             (head),
-        .retire_count     (retire_count),
         .alloc_tail       (alloc_tail),
         .write_valid      (write_valid),
         .write_entry      (write_entry),
@@ -88,53 +84,29 @@ module vrob_window #(
         .load_dest        (load_dest)
     );
 
-    // Slots of the head and the entry after it
+    // Slot of the head
     wire [SLOT_BITS-1:0] head_slot;
-    wire [SLOT_BITS-1:0] next_slot;
 
     assign head_slot = head[SLOT_BITS-1:0];
-    assign next_slot = head_slot + 1'b1;
 
     // Match reports to the window
+    // The range is taken from the head flop alone. A report to an entry that
+    // only enters the range at this edge is in its queue row or read in
+    // flight, and reaches the slot with that row.
     localparam [6:0] DEPTH = WINDOW_DEPTH;
 
     wire [1:0] report_inside;
-    wire [1:0] report_near;
 
     generate
         for (parity = 0; parity < 2; parity = parity + 1) begin : report
             wire [6:0] offset;
 
             assign offset = write_entry[7*parity +: 7] - head[6:0];
-            assign report_inside[parity] = write_valid[parity] & ((retire_count == 2'd2) ? (offset < DEPTH + 7'd2) : (retire_count == 2'd1) ? (offset < DEPTH + 7'd1) : (offset < DEPTH));
-            assign report_near[parity] = write_valid[parity] & (offset < DEPTH + 7'd2);
+            assign report_inside[parity] = write_valid[parity] & (offset < DEPTH);
         end
     endgenerate
 
     wire [WINDOW_DEPTH-1:0] safe;
-
-    // Form the new commit points
-    // Every candidate sum is formed from the flops, and the taken groups
-    // (a thermometer code) only select one, to keep the commit decision
-    // short. The entry after the head always starts from group 0.
-    wire [6:0] head_point;
-    reg  [6:0] head_advanced;
-    reg  [6:0] next_advanced;
-
-    assign head_point = slot_point[7*head_slot +: 7];
-
-    always @* begin : advance
-        integer index;
-
-        head_advanced = {7{~head_commit_take[0]}} & head_point;
-        next_advanced = 7'd0;
-        for (index = 1; index < 8; index = index + 1) begin
-            head_advanced = head_advanced | ({7{head_commit_take[index-1] & ~head_commit_take[index]}} & (head_point + index[6:0]));
-            next_advanced = next_advanced | ({7{next_commit_take[index-1] & ~next_commit_take[index]}} & index[6:0]);
-        end
-        head_advanced = head_advanced | ({7{head_commit_take[7]}} & (head_point + 7'd8));
-        next_advanced = next_advanced | ({7{next_commit_take[7]}} & 7'd8);
-    end
 
     // Slot state
     generate
@@ -144,45 +116,23 @@ module vrob_window #(
             reg        loaded;
             reg [63:0] done;
             reg [63:0] fault;
-            reg [6:0]  point;
             reg [6:0]  groups;
             reg [2:0]  class_code;
             reg [7:0]  dest;
 
-            wire is_head;
-            wire is_next;
-            wire retiring;
             wire fill;
             wire hit;
-            wire hit_near;
 
-            assign is_head = (head_slot == slot);
-            assign is_next = (next_slot == slot);
-            assign retiring = (is_head & (retire_count != 2'd0)) | (is_next & (retire_count == 2'd2));
             assign fill = load_valid[PARITY] & (load_entry[7*PARITY +: SLOT_BITS] == slot);
             assign hit = report_inside[PARITY] & (write_entry[7*PARITY +: SLOT_BITS] == slot);
-            assign hit_near = report_near[PARITY] & (write_entry[7*PARITY +: SLOT_BITS] == slot);
 
             always @(posedge clk) begin
                 if (reset | flush) begin
                     loaded <= 1'b0;
                 end else if (fill) begin
                     loaded <= 1'b1;
-                end else if (retiring) begin
+                end else if (slot_retire[slot]) begin
                     loaded <= 1'b0;
-                end
-            end
-
-            // Advance the commit point of the head and the entry after it
-            wire [6:0] advanced;
-
-            assign advanced = is_head ? head_advanced : (is_next ? next_advanced : point);
-
-            always @(posedge clk) begin
-                if (reset | fill) begin
-                    point <= 7'd0;
-                end else begin
-                    point <= advanced;
                 end
             end
 
@@ -191,15 +141,15 @@ module vrob_window #(
 
             vrob_clock_gate row_gate (
                 .clk         (clk),
-                .enable      (fill | hit_near),
+                .enable      (fill | hit),
                 .test_enable (scan_enable),
                 .gated_clk   (row_clk)
             );
 
             always @(posedge row_clk) begin
                 if (fill) begin
-                    done <= load_done[64*PARITY +: 64] | ({64{hit}} & write_done[64*PARITY +: 64]);
-                    fault <= load_fault[64*PARITY +: 64] | ({64{hit}} & write_fault[64*PARITY +: 64]);
+                    done <= load_done[64*PARITY +: 64];
+                    fault <= load_fault[64*PARITY +: 64];
                     groups <= load_groups[7*PARITY +: 7];
                     class_code <= load_class[3*PARITY +: 3];
                     dest <= load_dest[8*PARITY +: 8];
@@ -212,7 +162,6 @@ module vrob_window #(
             assign slot_loaded[slot] = loaded;
             assign slot_done[64*slot +: 64] = done;
             assign slot_fault[64*slot +: 64] = fault;
-            assign slot_point[7*slot +: 7] = point;
             assign slot_groups[7*slot +: 7] = groups;
             assign slot_class[3*slot +: 3] = class_code;
             assign slot_dest[8*slot +: 8] = dest;
