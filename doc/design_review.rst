@@ -36,7 +36,7 @@ First review
      - The bound is defined on tag 0 of the entry that the report made
        releasable, and a release slot is reserved for it.
      - ``workload`` figure ``report_to_release_cycles``, the bound asserted in
-       every run, ``window`` (a report that makes eight entries releasable)
+       every run, ``window`` (a report that makes a whole window releasable)
    * - R3
      - A store counted at dispatch and discarded by a flush is never
        acknowledged, so the next fence waits for ever.

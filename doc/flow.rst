@@ -72,27 +72,26 @@ derived from the latest synthesis:
    (0.27 um).
 
 The first synthesis of the full RTL gave 63,652 cells and 7,505 um2 of cells,
-which set a first core of 194.4 x 97.2 um. The RTL then shrank, and the core
-now follows the synthesis of 57,142 cells and 9,215 flops:
+which set a first core of 194.4 x 97.2 um. The RTL then shrank, and the window
+depth was set to 4 (see the specification's Sizing section). The core now
+follows the synthesis at that depth, 51,146 cells and 8,640 flops:
 
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-cells after synthesis, no macros       6,894
-scan swap                              +672
+cells after synthesis, no macros       6,204
+scan swap                              +630
 macros                                 2,060
-total                                  9,626
-core at 54%                            17,825
+total                                  8,894
+core at 54%                            16,471
 =====================================  ============
 
-A 2:1 core of that area is 3493 sites by 350 rows (188.622 x 94.5 um). The
+A 2:1 core of that area is 3362 sites by 336 rows (181.548 x 90.72 um). The
 core lies 2.16 um inside the die on every side, which is a whole number of
 rows and puts the macros' M4 pins on the M4 tracks (2.16 um is 45 tracks of
-0.048 um), so the die is 192.942 x 98.82 um. ``flow/config.mk`` holds these
+0.048 um), so the die is 185.868 x 95.04 um. ``flow/config.mk`` holds these
 numbers in ``DIE_AREA`` and ``CORE_AREA``. ``cell_count.py`` prints the same
-figures for each new synthesis; the latest (56,392 cells) asks for
-17,696 um2, 0.7% less than the core, and the placed design measures 52.9%.
-The outline is fixed at RTL freeze.
+figures for each new synthesis. The outline is fixed at RTL freeze.
 
 Macro row
 ~~~~~~~~~
@@ -109,8 +108,8 @@ channel of logic.
 The channels at the two ends of the row are 17 um wide. Taps are not placed in
 rows shorter than 14 um, and the rows stop 2 um short of each macro
 (``MACRO_ROWS_HALO_X``), so 17 um leaves rows of 15 um. The three channels
-between pairs share the rest of the width equally, which is 29.23 um on the
-188.622 um core. A channel between pairs serves two macros, about 420 nets, and
+between pairs share the rest of the width equally, which is 26.89 um on the
+181.548 um core. A channel between pairs serves two macros, about 420 nets, and
 also holds the hold buffers that the macros' inputs will need (about five for
 each of the 146 inputs of a macro, some 130 um2 for a channel). A soft
 placement blockage covers each channel from 12 um below the top of its macros
@@ -159,8 +158,8 @@ Bumps and IR sources
 
 ``flow/bumps.tcl`` runs after the grid. It reads the die box and lays out the
 bump lattice at a 50 um pitch, VDD and VSS in a checkerboard, centred on the
-die with every 20 um pad inside it. A die of 192.942 x 98.82 um holds 4 x 2
-bumps, the first centre at (21.471, 24.41) um. Each bump feeds the grid where
+die with every 20 um pad inside it. A die of 185.868 x 95.04 um holds 4 x 2
+bumps, the first centre at (17.934, 22.52) um. Each bump feeds the grid where
 its own net's M9 straps cross its M8 straps under the pad, four points a bump.
 The script writes these points as ``sources.VDD`` and ``sources.VSS`` lines
 for the sign-off configuration's ``[power]`` table to

@@ -23,7 +23,7 @@ entries                128      instructions in flight, entry number 7 bits
 groups per entry       0 to 64  element groups of one instruction
 lanes                  8        completion links
 old tags per entry     0 to 8   physical tags, 8 bits each
-``WINDOW_DEPTH``       8        head-window entries (see the specification)
+``WINDOW_DEPTH``       4        head-window entries (see the specification)
 store count limit      63       stores counted and not yet acknowledged
 =====================  =======  ==============================================
 

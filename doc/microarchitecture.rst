@@ -377,7 +377,9 @@ total               45,551
 ==================  ===========
 
 The same run gives 41,164 cells at depth 4 and 55,648 at depth 16. The window
-and commit grow with the depth, and the rest does not. A flat mapping to the
+and commit grow with the depth, and the rest does not. The depth is set to 4
+from the flow's synthesis counts, as the specification's Sizing section
+describes. A flat mapping to the
 ASAP7 LVT cells (``abc`` on the slow-corner libraries) gives 40,505 instances
 at depth 8, of which 9,229 are flops and 143 are clock gates, before
 buffering and scan.

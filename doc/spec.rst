@@ -267,8 +267,32 @@ Sizing
 
 The requirements estimate about 48,000 instances before scan at a window depth
 of 8, with 4 to 16 accepted after trial synthesis. The depth sets how far
-release runs ahead of the head, not the commit rate. The cell counts by module
-and the chosen depth are recorded in the run table under ``runs/``.
+release runs ahead of the head, not the commit rate, and the 7-cycle bound
+does not depend on it, because the reserved release slots serve the entries
+that reports complete whatever the depth. The flow's synthesis (run r08,
+ASAP7 cells, slow corner, hierarchy kept) counts:
+
+==================  ==========  ==========
+module              depth 8     depth 4
+==================  ==========  ==========
+window and refill   20,131      16,956
+(refill alone)      13,034      13,048
+allocator           14,916      14,916
+release             7,020       6,945
+coalescer           4,951       5,073
+commit              2,371       1,688
+lane buffers (8)    3,336       3,336
+ring port           1,448       1,366
+precise, order      563         554
+total               55,048      51,146
+==================  ==========  ==========
+
+Depth 4 comes nearest 48,000 instances, so ``WINDOW_DEPTH`` is 4. The
+allocator's per-entry status (5,181 flops for 128 entries) and the refill
+queue do not shrink with the depth, which is why the block stays above the
+estimate. Every bench run passes at depth 4 with the same figures as at
+depth 8: 8 groups committed per cycle and a worst report-to-release latency of
+5 cycles.
 
 Verification
 ------------

@@ -164,7 +164,7 @@ plusargs                 what the run does
                          registers, ``CONTROL`` bits, ``HOLD`` alone and during traffic, counters
                          before and after a wrap, ``STATUS`` and ``FAULT`` with entries held and a
                          fault reported, and random reads during traffic.
-``+test=window``         One report that makes a window of eight entries releasable, an even and an
+``+test=window``         One report that makes a whole window (``WINDOW_DEPTH`` entries) releasable, an even and an
                          odd entry finished in one cycle behind a backlog of tags (both bounds are
                          required to be measured), 300 single instructions into an empty unit,
                          bursts of short multi-tag entries after a head stall, each group from 0 to

@@ -1,7 +1,7 @@
 // VROB top level
 
 module vrob #(
-    parameter WINDOW_DEPTH = 8
+    parameter WINDOW_DEPTH = 4
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -18,6 +18,7 @@ run                         date        commit                      stage reache
 `r05-ci`_                   2026-12-24  3ea1085 + uncommitted       3_3            \-        \-         \-        0.098     \-   7,568      56,568     54.0%
 `r06-place`_                2026-12-24  3ea1085 + uncommitted       3_5            +17.4     0          -15.1     0.161     \-   7,377      54,630     52.9%
 `r07-ci-clean`_             2026-12-24  3ea1085 + uncommitted       3_3            \-        \-         \-        0.099     \-   \-         \-         \-
+`r08-depth`_                2026-12-24  c50b3c4                     synthesis      \-        \-         \-        \-        \-   6,204      51,146     \-
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -27,6 +28,7 @@ run                         date        commit                      stage reache
 .. _r05-ci: r05-ci.rst
 .. _r06-place: r06-place.rst
 .. _r07-ci-clean: r07-ci-clean.rst
+.. _r08-depth: r08-depth.rst
 
 The placed design of r06 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge.

@@ -4,7 +4,7 @@
 
 module vrob_tb;
 
-  localparam int WINDOW_DEPTH = 8;
+  localparam int WINDOW_DEPTH = 4;
   localparam real RING_PERIOD_NS = 5.0;
   localparam real CORE_RESET_NS = 30.0;
   localparam real RING_RESET_NS = 20.0;
@@ -1847,7 +1847,7 @@ module vrob_tb;
       head.policy = 3'(POLICY_PARITY);
       head.held = 7'd7;
       dispatch_one(head, head_slot, head_seq);
-      for (int k = 0; k < (round < 2 ? 7 : 15); k++) begin
+      for (int k = 0; k < (round < 2 ? WINDOW_DEPTH - 1 : 2 * WINDOW_DEPTH - 1); k++) begin
         instr = make_instr(8, 8, k % 2);
         instr.policy = 3'(POLICY_PARITY);
         script.push_back(instr);
@@ -1868,10 +1868,10 @@ module vrob_tb;
       head.policy = 3'(POLICY_PARITY);
       head.held = 7'd7;
       dispatch_one(head, head_slot, head_seq);
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < WINDOW_DEPTH - 1; k++) begin
         instr = make_instr(8, 8, CLASS_LOAD);
         instr.policy = 3'(POLICY_PARITY);
-        if (k >= 5)
+        if (k >= WINDOW_DEPTH - 3)
           instr.held = 7'd7;
         dispatch_one(instr, slots[k], seqs[k]);
       end
@@ -1880,8 +1880,8 @@ module vrob_tb;
       bounds_before = u_model.bound_count;
       release_held(head_slot, head_seq, next_sample());
       wait_cycles(1 + round);
-      release_held(slots[5], seqs[5], next_sample());
-      release_held(slots[6], seqs[6], next_sample());
+      release_held(slots[WINDOW_DEPTH - 3], seqs[WINDOW_DEPTH - 3], next_sample());
+      release_held(slots[WINDOW_DEPTH - 2], seqs[WINDOW_DEPTH - 2], next_sample());
       wait_quiet(500);
       if (u_model.bound_count != bounds_before + 3)
         u_model.fail("release bound not measured for both entries finished in one cycle");
@@ -1958,8 +1958,8 @@ module vrob_tb;
 
     $display("window: release runs ahead of commit, one last report a cycle");
     for (int round = 0; round < 32; round++) begin
-      int held [8];
-      for (int k = 0; k < 8; k++) begin
+      int held [16];
+      for (int k = 0; k < WINDOW_DEPTH; k++) begin
         int groups;
         groups = k == 0 ? 64 : chance(50) ? pick(28, 31) : pick(1, 64);
         instr = make_instr(groups, pick(1, 3), k % 2);
@@ -1973,12 +1973,12 @@ module vrob_tb;
       wait_lanes(500);
       wait_cycles(20);
       bounds_before = u_model.bound_count;
-      for (int k = 0; k < 8; k++)
-        add_report(k, slots[k], seqs[k], held[k], 0, 0, 0, next_sample() + k);
+      for (int k = 0; k < WINDOW_DEPTH; k++)
+        add_report(k % 8, slots[k], seqs[k], held[k], 0, 0, 0, next_sample() + k);
       wait_quiet(500);
-      if (u_model.bound_count != bounds_before + 8)
-        u_model.fail($sformatf("release bound measured for %0d of 8 entries released ahead of commit",
-                               u_model.bound_count - bounds_before));
+      if (u_model.bound_count != bounds_before + WINDOW_DEPTH)
+        u_model.fail($sformatf("release bound measured for %0d of %0d entries released ahead of commit",
+                               u_model.bound_count - bounds_before, WINDOW_DEPTH));
     end
 
     $display("window: reports arriving while entries are read into the window");
