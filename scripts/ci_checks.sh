@@ -35,7 +35,7 @@ verdict() {
 
 mkdir -p build/ci
 
-step function verdict build/ci/function.log signoff/vrob.toml -j "$cores" --only lock,design,bench,mutants --out build/signoff/ci-function
+step function verdict build/ci/function.log signoff/vrob.toml -j "$cores" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make flow-ci NUM_CORES="$cores"
 step early verdict build/ci/early.log signoff/vrob.toml -j "$cores" --early "$(make -s flow-placed-odb)" --out build/signoff/ci-early
 step floorplan make check-floorplan
