@@ -1355,6 +1355,28 @@ module vrob_tb;
       wait_quiet(500);
     end
 
+    // Model case: the fault record is written at the edge the head reads it
+    $display("fault: a new fault in an entry whose record holds an older one");
+    for (int round = 0; round < 4; round++) begin
+      instr = make_instr(1, 1, CLASS_ALU);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[0], seqs[0]);
+      add_report(0, slots[0], seqs[0], 0, 1, 12'd5, 8'h11, next_sample());
+      wait_scalar(300);
+      wait_quiet(500);
+      instr = make_instr(round < 2 ? 1 : 2, 1, CLASS_ALU);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[1], seqs[1]);
+      if (round < 2) begin
+        add_report(0, slots[1], seqs[1], 0, 1, 12'd2, 8'h2a, next_sample() + round);
+      end else begin
+        add_report(0, slots[1], seqs[1], 0, 0, 0, 0, next_sample() + round - 2);
+        add_report(1, slots[1], seqs[1], 1, 1, 12'd66, 8'h2b, next_sample() + round - 2);
+      end
+      wait_scalar(300);
+      wait_quiet(500);
+    end
+
     $display("fault: behind the head, younger entries discarded, older tags returned");
     for (int round = 0; round < 4; round++) begin
       instr_t head;
@@ -2033,6 +2055,34 @@ module vrob_tb;
       wait_cycles(10);
       release_held(head_slot, head_seq, next_sample());
       wait_quiet(500);
+    end
+
+    // Model case: a head that owes no tag must still hold its entry
+    $display("window: a full unit behind a head that owes no tag");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        ack_mode = ACK_HOLD;
+        instr = make_instr(1, 0, CLASS_STORE);
+        instr.policy = 3'(POLICY_PARITY);
+        dispatch_one(instr, slots[0], seqs[0]);
+      end
+      head = make_instr(round == 0 ? 2 : 1, 0, round == 0 ? CLASS_ALU : CLASS_ORDERED);
+      head.policy = 3'(POLICY_PARITY);
+      if (round == 0)
+        head.held = 7'd1;
+      dispatch_one(head, head_slot, head_seq);
+      for (int k = 0; k < 140; k++) begin
+        instr = make_instr(1, pick(0, 1), CLASS_ALU);
+        instr.policy = 3'(POLICY_PARITY);
+        script.push_back(instr);
+      end
+      wait_cycles(400);
+      if (round == 0)
+        release_held(head_slot, head_seq, next_sample());
+      else
+        ack_mode = ACK_ASAP;
+      dispatch_all();
+      wait_quiet(1000);
     end
   endtask
 
