@@ -4,7 +4,8 @@ VROB design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. A second review of the
-plan gave further cases. The specification work added its own. The table keeps
+plan gave further cases. The specification work and the protocol models
+added their own. The table keeps
 each failing case, its severity, the fix or the reason for none, and the bench
 run (``+test=NAME``), model or flow run that covers it.
 
@@ -157,8 +158,8 @@ Second review
      - ``window`` (an even and an odd entry finished in one cycle with older
        tags waiting)
 
-Specification work
-------------------
+Specification work and models
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,20 @@ Specification work
      - low
      - It is ignored.
      - ``fence``
+   * - M1
+     - (messages model) A head with no old tags is passed by the release
+       pointer, so entries in use counted from the release pointer let a live
+       entry be given out again.
+     - high
+     - Entries in use are counted from the older of the head and the release
+       pointer.
+     - ``window`` (a full unit behind a head that owes no tag); messages
+       model run ``messages_occupancy`` kept as a failing run
+   * - M2
+     - (pipeline model) The precise merge presents in the first cycle that
+       commit stops, from a fault record read at the edge it is written, and
+       reports the previous occupant's vstart and cause.
+     - high
+     - The merge waits one cycle after commit first stops at the fault.
+     - ``fault`` (a new fault in an entry whose record holds an older one);
+       pipeline model run ``pipeline_record_read`` kept as a failing run

@@ -294,6 +294,37 @@ estimate. Every bench run passes at depth 4 with the same figures as at
 depth 8: 8 groups committed per cycle and a worst report-to-release latency of
 5 cycles.
 
+Protocol rules from the models
+------------------------------
+
+The message protocol and the report pipeline were model-checked with Murphi
+before and beside the RTL (*VROB protocol models*, with sizes, state counts
+and what each model leaves out). Writing the models fixed the rules below,
+which the RTL follows:
+
+- An entry is free when both the head and the release pointer have passed it,
+  so the allocator counts entries in use from the older of the two. Counting
+  from the release pointer alone gave a live entry out again when the head
+  owed no tag (first counterexample).
+- The precise merge never presents a fault record read at the edge at which
+  the record is written. It waits one cycle after commit first stops at the
+  fault, and a cycle after the head changes (second counterexample).
+- The room in the store count is judged on the count at the start of the cycle
+  plus the stores counted earlier in the same cycle. An acknowledge gives room
+  from the next cycle.
+- An ordered store with no groups waits like a fence and is never counted. A
+  fence with groups commits its group 0 only as the head with the count at
+  zero.
+- Only the reported entry is made releasable by a report, and its tag 0 takes
+  a release slot in the next cycle.
+- A refill read returns zeros for a fresh row and for a row whose whole-row
+  write is at the same edge. Each write is merged into the window row, the
+  queue rows, the read captured at its edge and the read sampled at its edge.
+- A flush clears every stage at its edge, and the writes of the flush cycle
+  are dropped.
+
+Both counterexamples are bench cases, in the ``window`` and ``fault`` runs.
+
 Verification
 ------------
 
