@@ -20,6 +20,7 @@ run                         date        commit                      stage reache
 `r07-ci-clean`_             2026-12-24  3ea1085 + uncommitted       3_3            \-        \-         \-        0.099     \-   \-         \-         \-
 `r08-depth`_                2026-12-24  c50b3c4                     synthesis      \-        \-         \-        \-        \-   6,204      51,146     \-
 `r09-place-depth4`_         2026-12-24  41d622f                     3_5            +76.8     0          -14.4     0.099     \-   6,719      49,564     53.3%
+`r10-sims`_                 2026-12-24  1b746eb                     simulation     \-        \-         \-        \-        \-   \-         \-         \-
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -31,6 +32,7 @@ run                         date        commit                      stage reache
 .. _r07-ci-clean: r07-ci-clean.rst
 .. _r08-depth: r08-depth.rst
 .. _r09-place-depth4: r09-place-depth4.rst
+.. _r10-sims: r10-sims.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge.

@@ -32,7 +32,8 @@ done yet, and RTL freeze has not been declared.
 | SLVT at most 32% of instances | 12.5% of cells | r09, 41d622f |
 | signals on M1 to M7, M8 and M9 power only | set in the flow, not routed yet | open |
 | static IR drop within 2.4% at power-virus power | not run | open |
-| scan shift at 100 MHz, eight chains | chains stitched, shift not simulated | r09 |
+| scan shift at 100 MHz, eight chains | all 8 chains shift their pattern (8,640 flops) | r10 on the r09 database, 1b746eb |
+| no control output unknown after reset (Icarus) | none unknown, 6,121 checks | r10, 1b746eb |
 
 ## Closed and open
 
@@ -43,7 +44,7 @@ constraints for both modes, and the flow through placement with its checks.
 
 Open, with the reason: clock tree, routing, GDS and the hand-off views (not yet
 run); the full sign-off (`make signoff`, which needs the routed database); the
-IR map; the scan shift simulation and the four-state simulation; RTL freeze.
+IR map; RTL freeze.
 Each miss of a sign-off run stands in `signoff/pending` with its figure.
 
 ## Running the tests
