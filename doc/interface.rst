@@ -147,6 +147,9 @@ port                dir  width  description
 ``scalar_flush``    in   1      discard the faulting instruction and every younger one
 ==================  ===  =====  ================================================
 
+While ``scalar_valid`` is low, the other scalar outputs keep the values of the
+last report, which are undefined after a core reset until the next report.
+
 Ring control port
 ~~~~~~~~~~~~~~~~~
 

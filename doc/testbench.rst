@@ -6,7 +6,7 @@ and checks every output in every cycle against the reference model
 ``vrob_model`` (``tb/vrob_model.sv``). Both are written from the port-level
 specification (VROB interface) and look at nothing inside the design. The
 design stands once, as ``dut``, with its own parameters. The bench keeps the
-head-window depth it assumes in one localparam, ``WINDOW_DEPTH`` (8), which
+head-window depth it assumes in one localparam, ``WINDOW_DEPTH`` (4), which
 it passes to the model.
 
 Each run is chosen with ``+test=NAME``. The bench generates all of its
@@ -57,7 +57,9 @@ port                                 rule checked in every cycle
                                      faulted group, with entry, pc, vl and vtype as dispatched and
                                      vstart and cause from the lowest faulting group. It is held
                                      until ``scalar_flush`` and is low in the cycle after it. A
-                                     faulting store that is counted obeys the count rules.
+                                     faulting store that is counted obeys the count rules. While
+                                     ``scalar_valid`` is low, the other scalar outputs keep the
+                                     values of the last report since the last core reset.
 ``dispatch_ready``,                  The entry is 0 after reset, runs in order, wraps at 127, and is
 ``dispatch_entry``                   the faulting entry after a flush. Ready is never high for an
                                      entry still in use, while ``HOLD`` is set or while
@@ -149,12 +151,15 @@ plusargs                 what the run does
 ``+test=conflict``       Eight lanes on eight entries in one cycle, eight lanes on eight even
                          entries, two faulting reports in one cycle (two entries, and one entry),
                          the first two reports of a new entry in consecutive cycles inside and
-                         beyond the window, and random traffic with every report at once.
+                         beyond the window, idle lanes whose fields show a clean report of the
+                         head's one missing group (each group 0 to 63, even and odd heads), and
+                         random traffic with every report at once.
 ``+test=fault``          Faults at the head and behind it, dispatch into the faulting entry after
-                         the flush, the lowest faulting group in either report order, two faulting
-                         groups in every entry number in both orders, a flush while older tags are
-                         still owed, reports and dispatch in the flush cycle, and random traffic
-                         with frequent faults.
+                         the flush, a fault in each group 1 to 7 of the entry after the head with
+                         both ready in one cycle, the lowest faulting group in either report
+                         order, two faulting groups in every entry number in both orders, a flush
+                         while older tags are still owed, reports and dispatch in the flush cycle,
+                         and random traffic with frequent faults.
 ``+test=fence``          Acknowledge in the cycle a fence reaches the head, a fault and flush
                          between a committed store and a fence, stores with no groups, a fence with
                          no groups ahead of a store, the store count limit with 70 stores, stores
@@ -171,8 +176,9 @@ plusargs                 what the run does
                          39 as the only missing report of an entry with up to four more groups
                          (over every entry number), release running ahead of commit with one last
                          report a cycle behind a 64-group head (all eight bounds are required to be
-                         measured), reports arriving while entries are read into the window, and a
-                         report to an entry beyond the window.
+                         measured), reports arriving while entries are read into the window, a
+                         report to an entry beyond the window, and a dispatch in each of 16 cycles
+                         around the report that makes three entries releasable at once.
 ``+test=reset_core``     Core reset alone in mid-traffic (four at 30 ns, one at 61 ns), while a
                          precise fault is reported, in each of 14 cycles after a faulting report
                          (``FAULT`` must then read 0), and in every core cycle of a ring transfer.
@@ -203,8 +209,36 @@ figure                                value     required
 ``short_retirements_per_cycle``       1.960     two a cycle in each burst
 ====================================  ========  =========================
 
-The twelve runs take about 2 s of wall time together on the RTL in your own
-Verilator build, and about 9 s of simulation in the sign-off's bench check.
+The twelve runs take about 3 s of wall time together on the RTL in your own
+Verilator build, and about 11 s of simulation in the sign-off's bench check.
+
+Mutants
+-------
+
+The sign-off mutation check draws 50 mutants from the RTL and runs the twelve
+runs on each. With the current bench, 48 are caught and two survive (the first
+two below). The third is proved harmless and replaced when its proof finishes
+within the time limit, and survives when it does not. None of the three
+changes an output under the inputs that the specification allows, so no test
+can catch them:
+
+=============================  ====================================  ==============================================
+place                          change                                reason
+=============================  ====================================  ==============================================
+``rtl/vrob_precise.v``,        ``stop_seen`` is set instead of       The commit unit clears its stop flag at the
+line 47                        cleared by a core reset or a flush    same edge, and a flush never lasts two cycles,
+                                                                     so ``stop_seen`` is cleared again before the
+                                                                     stop flag can rise.
+``rtl/vrob_precise.v``,        ``fault_capture`` is not cleared by   It can differ only in the second cycle of a
+line 69                        the core reset                        core reset, and ``FAULT`` is cleared by that
+                                                                     reset too. Only a core reset shorter than the
+                                                                     specification's minimum would show it.
+``rtl/vrob_release.v``,        bit 5 of the drain distance from the  Release never runs more than the window depth
+line 206                       head is cleared when release steps    ahead of the head, so that bit is set only
+                               over one entry                        while the distance is negative, and bit 7
+                                                                     keeps it negative. The releasable decision
+                                                                     does not change.
+=============================  ====================================  ==============================================
 
 Running one run
 ---------------
@@ -259,8 +293,8 @@ bound and the watchdogs above, and the order of tags within the release port
 is free. The bench does not check an ordered store with no groups against the
 store count, because the specification does not say whether it waits. The
 reserved bits of ``STATUS`` and ``FAULT`` and ``scan_out`` are not read,
-since ``scan_out`` differs between RTL and netlist. Output fields are not
-judged while their valid bit is low. Protocol errors of the senders (a
-second report of a group, a report of a discarded entry after the flush) are
-never driven, so the behaviour that the specification leaves undefined is not
-exercised.
+since ``scan_out`` differs between RTL and netlist. Output fields other than
+the scalar fields are not judged while their valid bit is low. Protocol errors
+of the senders (a second report of a group, a report of a discarded entry after
+the flush) are never driven, so the behaviour that the specification leaves
+undefined is not exercised.

@@ -124,6 +124,7 @@ module vrob_model #(
 
   // Precise fault
   bit          scalar_seen = 0;
+  bit          scalar_kept = 0;
   int          scalar_slot = 0;
   logic [6:0]  expect_entry = 0;
   logic [47:0] expect_pc = 0;
@@ -374,6 +375,7 @@ module vrob_model #(
     known_counted = 0;
     acks = 0;
     scalar_seen = 0;
+    scalar_kept = 0;
     fault_register = 0;
     flush_at = -10;
     bounds.delete();
@@ -642,6 +644,8 @@ module vrob_model #(
       if (scalar_seen && flush_at != core_n - 1)
         fail("scalar_valid fell without scalar_flush");
       scalar_seen = 0;
+      if (scalar_kept)
+        check_scalar_fields("kept");
       return;
     end
     if (!scalar_seen) begin
@@ -669,6 +673,7 @@ module vrob_model #(
       if (tracing())
         $display("trace %0d: precise fault entry %0d group %0d", core_n, slot, f);
       scalar_seen = 1;
+      scalar_kept = 1;
       scalar_slot = slot;
       expect_entry = 7'(slot);
       expect_pc = e_pc[slot];
@@ -680,10 +685,15 @@ module vrob_model #(
       flushed_groups += f;
       total_faults++;
     end
+    check_scalar_fields("reported");
+  endfunction
+
+  // Compare the scalar fields with the last report, also while scalar_valid is low
+  function automatic void check_scalar_fields(string state);
     if (scalar_entry !== expect_entry || scalar_pc !== expect_pc || scalar_vl !== expect_vl ||
         scalar_vtype !== expect_vtype || scalar_vstart !== expect_vstart || scalar_cause !== expect_cause)
-      fail($sformatf("scalar entry %0d pc %0h vl %0d vtype %0h vstart %0d cause %0h, expected %0d %0h %0d %0h %0d %0h",
-                     scalar_entry, scalar_pc, scalar_vl, scalar_vtype, scalar_vstart, scalar_cause,
+      fail($sformatf("%s scalar entry %0d pc %0h vl %0d vtype %0h vstart %0d cause %0h, expected %0d %0h %0d %0h %0d %0h",
+                     state, scalar_entry, scalar_pc, scalar_vl, scalar_vtype, scalar_vstart, scalar_cause,
                      expect_entry, expect_pc, expect_vl, expect_vtype, expect_vstart, expect_cause));
   endfunction
 

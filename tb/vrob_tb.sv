@@ -270,6 +270,8 @@ module vrob_tb;
   int    lane_policy = POLICY_RANDOM;
   int    lane_delay = 0;
   int    lane_gap = 0;
+  int    idle_group = -1;
+  logic [6:0] idle_entry = 7'd0;
   int    ack_mode = ACK_ASAP;
   int    ack_percent = 50;
   bit    flush_on = 1;
@@ -573,6 +575,12 @@ module vrob_tb;
         lane_fault[i] = current[i].fault;
         lane_element[12*i +: 12] = current[i].element;
         lane_cause[8*i +: 8] = current[i].cause;
+      end else if (idle_group >= 0) begin
+        lane_entry[7*i +: 7] = idle_entry;
+        lane_group[6*i +: 6] = 6'(idle_group);
+        lane_fault[i] = 1'b0;
+        lane_element[12*i +: 12] = 12'(rand32());
+        lane_cause[8*i +: 8] = 8'(rand32());
       end else begin
         lane_entry[7*i +: 7] = 7'(rand32());
         lane_group[6*i +: 6] = 6'(rand32());
@@ -1312,6 +1320,50 @@ module vrob_tb;
       wait_quiet(1000);
     end
 
+    // Idle lanes drive a clean report of the head's one missing group, under the
+    // younger entry's number, with lane_valid low. The head must wait for the real one.
+    $display("conflict: idle lanes show the head's missing group");
+    for (int round = 0; round < 128; round++) begin
+      int missing;
+      int head_groups;
+      int reporters [2];
+      int sent;
+      longint late;
+      missing = round / 2;
+      head_groups = missing == 63 ? 64 : missing + 2;
+      wait_quiet(500);
+      if (u_model.tail % 2 != round % 2) begin
+        instr = make_instr(0, 0, CLASS_ALU);
+        dispatch_one(instr, slots[2], seqs[2]);
+        wait_quiet(100);
+      end
+      instr = make_instr(head_groups, 1, CLASS_ALU);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[0], seqs[0]);
+      instr = make_instr(64, 1, CLASS_LOAD);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[1], seqs[1]);
+      reporters[0] = (missing + 1) % 8;
+      reporters[1] = (missing + 5) % 8;
+      start = next_sample() + 1;
+      sent = 0;
+      for (int g = 0; g < head_groups; g++)
+        if (g != missing) begin
+          add_report(reporters[sent % 2], slots[0], seqs[0], g, 0, 0, 0, start + sent / 2);
+          sent++;
+        end
+      late = start + head_groups / 2 + 30;
+      add_report(reporters[0], slots[0], seqs[0], missing, 0, 0, 0, late);
+      for (int g = 0; g < 64; g++)
+        add_report(g % 8, slots[1], seqs[1], g, 0, 0, 0, late + 1 + g / 8);
+      idle_entry = 7'(slots[1]);
+      idle_group = missing;
+      while (u_model.core_n < late - 2)
+        @(posedge core_clk);
+      idle_group = -1;
+      wait_quiet(500);
+    end
+
     $display("conflict: random traffic with every report at once");
     random_traffic_knobs();
     groups_mode = GROUPS_RANGE;
@@ -1404,6 +1456,33 @@ module vrob_tb;
       wait_lanes(300);
       wait_cycles(10);
       release_held(head_slot, head_seq, next_sample());
+      wait_scalar(300);
+      wait_quiet(500);
+    end
+
+    // The entry after the head has every group reported, with one faulted. The
+    // head's last report comes later, so both entries are ready in one cycle.
+    $display("fault: in the entry after a retiring head, both ready in one cycle");
+    for (int round = 0; round < 14; round++) begin
+      int faulted_group;
+      int head_groups;
+      int next_groups;
+      faulted_group = 1 + round % 7;
+      head_groups = round < 7 ? 1 : 3;
+      next_groups = faulted_group == 7 ? 8 : 7;
+      if (round == 10)
+        next_groups = 5;
+      instr = make_instr(head_groups, 1, CLASS_ALU);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[0], seqs[0]);
+      instr = make_instr(next_groups, 2, CLASS_LOAD);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[1], seqs[1]);
+      start = next_sample();
+      for (int g = 0; g < next_groups; g++)
+        add_report(g, slots[1], seqs[1], g, g == faulted_group, 12'(300 + round), 8'(round), start);
+      for (int g = 0; g < head_groups; g++)
+        add_report(7 - g, slots[0], seqs[0], g, 0, 0, 0, g == head_groups - 1 ? start + 20 : start);
       wait_scalar(300);
       wait_quiet(500);
     end
@@ -2054,6 +2133,27 @@ module vrob_tb;
       wait_lanes(300);
       wait_cycles(10);
       release_held(head_slot, head_seq, next_sample());
+      wait_quiet(500);
+    end
+
+    // One report makes three entries releasable at once, and the next dispatch
+    // is accepted in one of 16 cycles around it.
+    $display("window: a dispatch around the report that frees three entries");
+    for (int round = 0; round < 32; round++) begin
+      longint at;
+      wait_quiet(500);
+      instr = make_instr(1, 1, CLASS_ALU);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, slots[0], seqs[0]);
+      for (int k = 1; k < 3; k++)
+        script.push_back(make_instr(0, k == 1 ? round / 16 : 1, CLASS_ALU));
+      dispatch_all();
+      at = next_sample() + 2;
+      add_report(0, slots[0], seqs[0], 0, 0, 0, 0, at);
+      while (u_model.core_n < at - 4 + round % 16)
+        @(posedge core_clk);
+      script.push_back(make_instr(0, 2, CLASS_ALU));
+      dispatch_all();
       wait_quiet(500);
     end
 
