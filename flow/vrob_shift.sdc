@@ -50,8 +50,8 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 3000 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -max 3000 [get_ports ring_rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
-# Bound each reset pin to one core period, without clock latency, and drop its hold check: the pin is asynchronous and enters only its own reset synchronizer.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# Bound each reset pin to one shift period, without clock latency, and drop its hold check: the pin is asynchronous and enters only its own reset synchronizer, and the bound counts the 3000 ps tester delay as well.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core crossing

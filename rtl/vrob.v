@@ -115,7 +115,7 @@ module vrob #(
     wire          record_write_enable;
     wire [6:0]    record_write_entry;
     wire [63:0]   record_write_data;
-    wire [6:0]    lowest_write_group;
+    wire [5:0]    lowest_write_group;
 
     wire [1:0]    bank_read_enable;
     wire [11:0]   bank_read_addr;

@@ -27,7 +27,7 @@ module vrob_alloc (
     input  wire [13:0]   fresh_clear_entry,
     input  wire          lowest_write_enable,
     input  wire [6:0]    lowest_write_entry,
-    input  wire [6:0]    lowest_write_group,
+    input  wire [5:0]    lowest_write_group,
     input  wire [3:0]    sent_valid,
     input  wire [27:0]   sent_entry,
 
@@ -228,7 +228,7 @@ module vrob_alloc (
                         fresh <= 1'b0;
                     end
                     if (lower) begin
-                        lowest <= lowest_write_group;
+                        lowest <= {1'b0, lowest_write_group};
                     end
                     if (sent) begin
                         tag_zero_sent <= 1'b1;

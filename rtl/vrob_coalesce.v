@@ -24,7 +24,7 @@ module vrob_coalesce (
     output wire          record_write_enable,
     output wire [6:0]    record_write_entry,
     output wire [63:0]   record_write_data,
-    output wire [6:0]    lowest_write_group
+    output wire [5:0]    lowest_write_group
 );
 
 
@@ -267,6 +267,6 @@ module vrob_coalesce (
     assign record_write_enable = stage_fault & ~flush & ({1'b0, stage_fault_group} < lowest_now);
     assign record_write_entry = stage_fault_entry;
     assign record_write_data = {44'd0, stage_fault_element, stage_fault_cause};
-    assign lowest_write_group = {1'b0, stage_fault_group};
+    assign lowest_write_group = stage_fault_group;
 
 endmodule
