@@ -2,11 +2,12 @@ Runs
 ====
 
 Each run that decided something has a record of its own. Timing is at the slow
-corner with ideal clocks (before the clock tree), 30 ps of setup uncertainty
-and 5% OCV. Cell area and instances count standard cells without fill, decap
+corner with 30 ps of setup uncertainty and 5% OCV, with ideal clocks up to
+placement and with the built tree after it. Hold is at the worse of the two
+corners. Cell area and instances count standard cells without fill, decap
 and taps; utilization adds the macros and divides by the core. Overflow is
-global placement's final density overflow. No run has been routed, so there is
-no DRC count yet.
+global placement's final density overflow for placed runs, and global route's
+overflow for routed ones. DRC is the detailed router's violation count.
 
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 run                         date        commit                      stage reached  WNS (ps)  TNS (ps)   hold      overflow  DRC  cell area  instances  utilization
@@ -21,6 +22,10 @@ run                         date        commit                      stage reache
 `r08-depth`_                2026-12-24  c50b3c4                     synthesis      \-        \-         \-        \-        \-   6,204      51,146     \-
 `r09-place-depth4`_         2026-12-24  41d622f                     3_5            +76.8     0          -14.4     0.099     \-   6,719      49,564     53.3%
 `r10-sims`_                 2026-12-24  1b746eb                     simulation     \-        \-         \-        \-        \-   \-         \-         \-
+`r11-cts-hold`_             2026-12-24  1297265 + uncommitted       4_1 (failed)   +37.5     0          -55.7     \-        \-   \-         \-         \-
+`r12-grt-scan-enable`_      2026-12-24  1297265 + uncommitted       5_2 (stopped)  +3.7      0          +4.3      0         \-   7,450      56,782     57.7%
+`r13-route`_                2026-12-24  1297265 + uncommitted       6 (GDS)        +19.2     0          -2.4      0         0    7,590      57,174     58.6%
+`r13-signoff-trial`_        2026-12-24  1297265 + uncommitted       6 (GDS)        +19.2     0          -0.3      0         0    7,590      57,174     59.0%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -33,6 +38,10 @@ run                         date        commit                      stage reache
 .. _r08-depth: r08-depth.rst
 .. _r09-place-depth4: r09-place-depth4.rst
 .. _r10-sims: r10-sims.rst
+.. _r11-cts-hold: r11-cts-hold.rst
+.. _r12-grt-scan-enable: r12-grt-scan-enable.rst
+.. _r13-route: r13-route.rst
+.. _r13-signoff-trial: r13-signoff-trial.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge.
