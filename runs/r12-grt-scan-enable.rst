@@ -63,6 +63,6 @@ max slew violations, shift mode        8,780           0
 global route step                      22 min 40 s     4 min 53 s
 =====================================  ==============  ==============
 
-The scan enable is an issue of the placed design, and the fix belongs ahead of
+The scan enable is a fault of the placed design, and the fix belongs ahead of
 placement, where the buffers would be placed with the rest. It sits in the
 clock tree step until then.

@@ -43,6 +43,9 @@ if {$corner eq "slow"} {
     set die [$block getDieArea]
     set rows {}
     foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
         set box [$term getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
