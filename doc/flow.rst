@@ -4,7 +4,8 @@ VROB physical flow
 The VROB is built with OpenROAD-flow-scripts (ORFS) and the ASAP7 platform,
 driven by ``flow/config.mk`` and a set of the project's own Tcl hooks. The flow
 takes the RTL in ``rtl/*.v`` through synthesis, floorplan, power grid, scan
-insertion and global and detailed placement at the real clock of 1.111 ns. The
+insertion, placement, clock tree, routing and GDS at the real clock of
+1.111 ns. The
 register-file macros come from the platform's LEF and Liberty; the models in
 ``rtl/macros`` are for simulation only. All outputs go under ``build/flow``.
 
@@ -27,6 +28,18 @@ power grid          ``2_4_floorplan_pdn``      ``PDN_TCL``, ``POST_PDN_TCL``   `
 global placement    ``3_3_place_gp``           ``POST_GLOBAL_PLACE_TCL``       ``flow/scan_stitch.tcl`` stitches the chains
 repair              ``3_4_place_resized``      ``POST_RESIZE_TCL``             ``flow/place_repair.tcl`` repairs setup
 detailed placement  ``3_5_place_dp``           ``POST_DETAIL_PLACE_TCL``       ``flow/place_report.tcl`` reports timing
+clock tree          ``4_1_cts``                ``PRE_CTS_TCL``                 ``flow/cts_setup.tcl`` sets the clock wires
+                                                                               and takes the macros off the tree
+clock tree          ``4_1_cts``                ``POST_CTS_TCL``                ``flow/cts_repair.tcl`` hangs the macros,
+                                                                               rereads the SDC, repairs, buffers
+                                                                               ``scan_en``
+global route        ``5_1_grt``                ``PRE_GLOBAL_ROUTE_TCL``        ``flow/route_setup.tcl`` sets layers and
+                                                                               their capacity
+global route        ``5_1_grt``                ``POST_GLOBAL_ROUTE_TCL``       ``flow/route_report.tcl`` reports timing
+final report        ``6_report``               ``PRE_FINAL_REPORT_TCL``        ``flow/final_setup.tcl`` gives M8 and M9 a
+                                                                               resistance
+final report        ``6_report``               ``POST_FINAL_REPORT_TCL``       ``flow/final_report.tcl`` reports timing
+                                                                               per corner
 ==================  =========================  ==============================  ============================================
 
 Note that ORFS sources a hook inside a procedure, so the scripts keep what
@@ -261,39 +274,155 @@ share, and the path families within 50 ps of failing, each with its start and en
 registers (bit indices folded) and the units it passes through. The full worst
 paths are in ``placed_paths.txt``.
 
+Clock tree
+----------
+
+The tree is built by ORFS's ``clock_tree_synthesis`` from BUFx12 (LVT) only,
+with the tree builder's sink clustering. Clock nets get no non-default rule
+(``-apply_ndr none``), because repair after the tree can stop on such nets
+(ODB-0445). The platform estimates clock wires at 51 ohm/um, while M5, where
+the tree is routed, has 19 ohm/um, so ``flow/cts_setup.tcl`` sets ``set_wire_rc
+-clock -layer M5`` before the tree is built. The tree builder puts the clock
+gates (``ICGx1``) on a tree of their own, builds one below each gate, and
+inserts delay buffers at the root of the register tree to balance the two.
+
+Macros
+~~~~~~
+
+Each register file has two clock pins (``rclk``, ``wclk``) of 25 fF each. The
+tree builder would put them on a macro tree of their own, clocked apart from
+the flops, so ``cts_setup.tcl`` disconnects them before the tree is built.
+``flow/cts_repair.tcl`` then finds the nearest ungated leaf buffer of the
+register tree for each macro and adds a BUFx12 (``clkbuf_macro_NAME``) beside
+the macro's pins, driven from that leaf buffer's input net. The macro is thus
+one more leaf at the same depth as the flops beside it. A macro hung directly
+on a leaf net would load it like two leaves of flops and arrive about 30 ps
+late.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+ORFS's own repair in the tree step is off (``SKIP_CTS_REPAIR_TIMING = 1``),
+and ``cts_repair.tcl`` does it instead, in this order:
+
+#. It hangs the macros on the tree and legalizes their buffers.
+#. It sets ``::clock_tree_built`` and sources ``flow/vrob_func.sdc`` again, so
+   that the port delays count from the mean clock arrival of the built tree.
+#. It repairs setup and hold at both corners (``CORNERS = slow fast``) with
+   ``repair_timing``.
+#. It lifts the case analysis on ``scan_en`` and makes its paths false, runs
+   ``repair_design`` and a second hold repair, and then restores both. With
+   ``scan_en`` held at 0 its net is a constant, which no repair touches, so
+   this is where the 8,780 SE pins get their buffer tree. The second hold
+   repair covers paths that only shift mode enables (it found none in r13).
+#. It legalizes the design and writes ``cts_timing.txt`` to the reports
+   folder, with worst and total slack at each corner after every step.
+
+The hold margin (``HOLD_SLACK_MARGIN``) is 5 ps. Most scan hops, from QN to
+the next SI over a few um, have 0 to 20 ps of hold slack at the fast corner,
+and a margin of 20 ps asked for a buffer on each of them (over 10,000 in all).
+Hold is repaired again on the global routes. The register files need 50 ps
+of hold on every input at every corner, which their Liberty states. Each is
+clocked at the end of its own buffer's net, whose extracted delay moved by more
+than 10 ps from the global-route estimate in r14, so macro inputs are the
+endpoints closest to a hold miss on the final layout.
+
+The tree of r13 and r14, from ``make check-clock-tree`` on the tree's database
+with placement parasitics, is shown below. Insertion is from the clock port to
+the register and macro clock pins, midway between early and late arrival.
+
+=======  ===================  =======  ==================  ==================
+corner   insertion (ps)       skew     macros (ps)         worst slew at a
+                                                           clock pin (ps)
+=======  ===================  =======  ==================  ==================
+typical  186.5 to 234.1       47.5     223.6 to 234.1      38.3
+slow     254.5 to 320.1       65.6     305.5 to 320.1      49.7
+fast     148.6 to 185.0       36.4     176.7 to 185.0      35.8
+=======  ===================  =======  ==================  ==================
+
+``ring_clk`` has 84 flops, 53 ps of insertion and 3 ps of skew at the typical
+corner.
+
+Routing
+-------
+
+Before global route, ``flow/route_setup.tcl`` gives each load of a tie cell a
+tie cell of its own (``repair_tie_fanout``), because the placed design has a
+TIELO that drives 128 gate inputs across ``alloc``, whose routed net slewed at
+677 ps. ``repair_design`` leaves tie nets alone. Signals are then routed on M2
+to M7 and clocks on M4 to M7, with 25% of every layer's capacity held back.
+Global route of r14 used 41% of M2, 40% of M3, 26% of M4 and less above, with
+no overflow, so the stock adjustment was kept. ORFS repairs the design and the
+timing at both corners on the global routes, with a hold margin of 10 ps that
+the setup hook sets for this step alone. Extraction left the fast corner's hold
+on some input port paths about 5 ps below the global-route estimate, and a
+margin of 5 ps there gave -2.4 ps on the final layout (r13).
+``flow/route_report.tcl`` writes ``grt_timing.txt``. The register files have no
+antenna data and ASAP7 has no antenna rules, so antenna repair finds nothing.
+
+Detailed route, filler cells and density fill are ORFS's stock steps. The
+router's violations are in ``5_route_drc.rpt`` in the reports folder.
+
+Final database
+--------------
+
+The final report step writes ``6_final.odb``, ``6_final.def``, ``6_final.v``
+(without physical cells), the SPEF extracted with the platform's rules, and the
+GDS, in which the register files stay empty (``GDS_ALLOW_EMPTY = fake.*``),
+since the platform has no layout for them. The platform gives M8 and M9 no
+resistance, which stops the report's IR analysis (PSM-0021), so
+``flow/final_setup.tcl`` sets them to the extraction rules' values (8.4e-3 and
+8.9e-3 in the platform's units). The stock report reads the SPEF once, for all
+corners, and ``flow/final_report.tcl`` reads it again for each corner and
+writes ``final_timing.txt`` and the worst paths (``final_setup_paths.txt``,
+``final_hold_paths.txt``).
+
 Running the flow
 ----------------
 
 Run the targets from the project's root. They use 8 threads (``FLOW_CORES``)
 and write under ``build/flow``.
 
-========================  ==========================================================  ==============
-target                    what it does                                                time (r05, r06)
-========================  ==========================================================  ==============
-``make synth``            synthesis and the cell count by module                      2.5 min
-``make floorplan``        floorplan, scan swap, macros, taps and power grid           1.5 to 3.5 min
-``make place``            placement, stitching, repair and the timing report          7.5 min
-``make flow-ci``          synthesis to global placement, then ``flow-checks``         6 to 7.5 min
-``make flow-checks``      constraint, macro and supply checks on the placed database  30 s
-``make check-floorplan``  floorplan and scan targets on the placed database           10 s
-``make flow-early``       ``signoff run --early`` on the placed database              1 to 1.5 min
-``make flow-image``       the layout picture ``runs/vrob_placed.png``                 under 1 min
-``make flow-step``        one ORFS step, named by ``STEP``
-``make flow-clean``       removes the flow's build folders
-========================  ==========================================================  ==============
+=========================  ==========================================================  ====================
+target                     what it does                                                time (r05, r06, r14)
+=========================  ==========================================================  ====================
+``make synth``             synthesis and the cell count by module                      2.5 min
+``make floorplan``         floorplan, scan swap, macros, taps and power grid           1.5 to 3.5 min
+``make place``             placement, stitching, repair and the timing report          7.5 min
+``make flow-ci``           synthesis to global placement, then ``flow-checks``         6 to 7.5 min
+``make flow-checks``       constraint, macro and supply checks on the placed database  30 s
+``make check-floorplan``   floorplan and scan targets on the placed database           10 s
+``make flow-early``        ``signoff run --early`` on the placed database              1 to 1.5 min
+``make flow-image``        the layout picture ``runs/vrob_placed.png``                 under 1 min
+``make cts``               clock tree and the repair after it                          5 min
+``make route``             global route, detailed route and filler cells               27 to 35 min
+``make finish``            final report, SPEF and GDS (``make gds`` is the same)       4 min
+``make check-clock-tree``  skew, insertion and slew of the clock trees, both modes     3 min
+``make flow-route-image``  the layout picture ``runs/vrob_routed.png``                 under 1 min
+``make flow-step``         one ORFS step, named by ``STEP``
+``make flow-clean``        removes the flow's build folders
+=========================  ==========================================================  ====================
 
-The times are at 8 threads. Most of the floorplan's time is ORFS's own timing
-repair, and it grows with the failing endpoints. Setup repair after placement
-took 12 s on r06, where timing was met, and 11.5 min on r04, where 2,384
-endpoints failed. ``make place`` and ``make floorplan`` run the earlier stages
-first when their inputs changed. Note that a change to the SDC or to any RTL
-file reruns synthesis. To rerun one step alone, for example detailed
-placement, run ``make flow-step STEP=do-3_5_place_dp``.
+The times are at 8 threads, those of the later stages from r14. Most of the
+floorplan's time is ORFS's own timing repair, and it grows with the failing
+endpoints. Setup repair after placement took 12 s on r06, where timing was
+met, and 11.5 min on r04, where 2,384 endpoints failed. Detailed route takes
+about 21 min and global route 5 to 13 min, most of it in hold repair.
+``make place`` and ``make floorplan`` run the earlier stages first when their
+inputs changed, and so do ``make cts``, ``make route`` and ``make finish``.
+Note that a change to the SDC or to any RTL file reruns synthesis, and
+``make finish`` then rebuilds the design from synthesis even if only a comment
+changed. To rerun one step alone, for example detailed placement, run
+``make flow-step STEP=do-3_5_place_dp``, and to finish a routed database
+without that check, ``make flow-step STEP="do-finish do-gds"``.
 
 The placed database of the CI flow, which the early sign-off run and the
 floorplan check read, is ``build/flow/results/asap7/vrob/base/3_3_place_gp.odb``
 (``make -s flow-placed-odb`` prints it). The detailed placement is
-``3_place.odb`` in the same folder.
+``3_place.odb`` in the same folder. The later stages write ``4_cts.odb``,
+``5_1_grt.odb``, ``5_route.odb`` and ``6_final.odb`` beside it, and keep them.
+To run the later stages in a folder of your own, pass ``FLOW_WORK``, for
+example ``make route FLOW_WORK=$PWD/build/flow_cts``.
 
 Checks
 ------
@@ -325,3 +454,30 @@ channel, the pin edges and order (as *VROB interface* gives it), the 40% split,
 supply-only M8 and M9, every flop a scan flop with SE from ``scan_en``, and the
 eight chains traced from ``scan_in[i]`` to ``scan_out[i]`` on one clock each.
 It also prints the SLVT share for information.
+
+Clock tree check
+~~~~~~~~~~~~~~~~
+
+``make check-clock-tree`` runs ``scripts/check_clock_tree.tcl`` once for each
+mode, with Liberty at the typical, slow and fast corners. It reads
+``6_final.odb`` with its SPEF once the final report has written them, and
+otherwise ``4_cts.odb`` with placement parasitics (clock wires on M5). You can
+name others with ``CLOCK_ODB`` and ``CLOCK_SPEF``. The script traces each
+clock from its port through buffers, inverters and clock gates, and prints for
+each clock and corner the insertion delay to the register and macro clock pins
+(lowest, highest and mean), the skew and the macros' own range, and the worst
+slew among buffers, gates, sinks and the tree builder's dummy loads. It fails
+on any of these:
+
+* a clock pin whose slew is over the Liberty limit or over a
+  ``set_max_transition -clock_path`` of the mode's SDC, at any corner;
+* a register or macro clock pin over 60 ps of slew at the typical corner, the
+  specification's clock slew limit (``CLOCK_SLEW_LIMIT_PS`` overrides it);
+* a clock pin without a slew, or a sink that the functional mode does not
+  clock;
+* a line of OpenSTA's slew report that it cannot read.
+
+In shift mode the clock gates' SE is held at 1, and OpenSTA passes no rising
+edge through them, so the registers behind the gates (5,513 of them) carry no
+latency there. The script prints their number and takes the skew of the other
+registers. Their slews are measured all the same.

@@ -65,3 +65,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(VROB_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VROB_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(VROB_FLOW)/place_report.tcl
+
+# Clock tree
+# A tree of BUFx12 only. Clock nets get no non-default rule, because repair after the tree can
+# stop on such nets (ODB-0445).
+export PRE_CTS_TCL = $(VROB_FLOW)/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(VROB_FLOW)/cts_repair.tcl
+# Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
+# 10,000 buffers. Hold is repaired again on the global routes.
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(VROB_FLOW)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VROB_FLOW)/route_report.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(VROB_FLOW)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(VROB_FLOW)/final_report.tcl

@@ -1,6 +1,6 @@
 # VROB libraries for checks outside the flow
 
-# Read the technology, the cells and the macros; Liberty at the slow corner, or at both corners
+# Read the technology, the cells and the macros; Liberty at the slow corner, or at each corner named
 proc vrob_read_libraries {{corners slow}} {
     set platform $::env(FLOW_HOME)/platforms/asap7
     set macros {fakeregfile_64x64 fakeregfile_128x64}
@@ -18,7 +18,7 @@ proc vrob_read_libraries {{corners slow}} {
         define_corners {*}$corners
     }
     foreach corner $corners {
-        set tag [dict get {slow SS fast FF} $corner]
+        set tag [dict get {slow SS fast FF typical TT} $corner]
         set files {}
         foreach flavour $flavours {
             lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${flavour}VT_${tag}_nldm_2*.lib.gz]]

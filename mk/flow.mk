@@ -1,4 +1,4 @@
-# VROB physical flow through placement
+# VROB physical flow
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_ENV = TMPDIR=/tmp VROB_HOME=$(CURDIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS)
 
-.PHONY: synth synth-stat floorplan place flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
+.PHONY: synth synth-stat floorplan place cts route finish gds check-clock-tree flow-route-image flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
 
 # Stages
 synth:
@@ -37,6 +37,20 @@ floorplan: synth
 
 place: floorplan
 	$(FLOW_ENV) $(ORFS) place
+
+# Clock tree, routing and the final database with its GDS, each from the stage before
+cts: place
+	$(FLOW_ENV) $(ORFS) cts
+
+# The stock metrics report times the port paths, which start at the registers that -reference_pin names once the
+# tree is built, and it took 13 minutes at global route; the hooks write their own timing reports instead.
+route: cts
+	$(FLOW_ENV) $(ORFS) SKIP_REPORT_METRICS=1 route
+
+finish: route
+	$(FLOW_ENV) $(ORFS) SKIP_REPORT_METRICS=1 finish
+
+gds: finish
 
 # One ORFS step on its own, for example STEP=do-3_5_place_dp
 flow-step:
@@ -64,6 +78,17 @@ flow-early:
 
 flow-image:
 	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(CURDIR)/runs/vrob_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 4 flow/image.tcl
+
+# Clock tree check in both modes, on the final database and its SPEF once it exists, else on the tree
+CLOCK_ODB ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/4_cts.odb)
+CLOCK_SPEF ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef,)
+check-clock-tree:
+	$(FLOW_ENV) CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=func FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+	$(FLOW_ENV) CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=shift FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+
+flow-route-image:
+	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/runs/vrob_routed.png IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads 4 flow/image.tcl
 
 flow-clean:

@@ -1,5 +1,5 @@
 r11-cts-hold: hold repair ran out of buffers after the first clock tree
-======================================================================
+=======================================================================
 
 The first clock tree was built on the placed database of r09 with the new hooks
 (``cts_setup.tcl``, ``cts_repair.tcl``), a BUFx12 tree on M5 wire estimates and

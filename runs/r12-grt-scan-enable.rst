@@ -1,5 +1,5 @@
 r12-grt-scan-enable: clock tree and global route pass, scan enable unbuffered
-============================================================================
+=============================================================================
 
 With the macro buffers and a hold margin of 5 ps (see r11), the clock tree step
 ran in 4 min 42 s. Hold repair found 3,110 endpoints and inserted 4,981
