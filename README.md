@@ -16,8 +16,8 @@ edge, the logic above it, pins on the north and south edges.
 ## Status
 
 The full-size design has been synthesized, placed, clock-tree built, routed
-and streamed to GDS (run r13), and the whole sign-off has run once on that
-database. It is **not signed off**: the static IR drop, the slew on one tie net
+and streamed to GDS (runs r13 and r14), and the whole sign-off has run once on
+the r13 database. It is **not signed off**: the static IR drop, the slew on one tie net
 and a 0.3 ps hold miss fail there, and stand in `signoff/pending` with their
 figures. RTL freeze has not been declared.
 
@@ -27,8 +27,8 @@ figures. RTL freeze has not been declared.
 | lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, aa1598e |
 | two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, aa1598e |
 | about 48,000 instances before scan, window depth 4 to 16 | 51,146 at depth 4 (47,037 logic cells) | r08, c50b3c4; r13 |
-| core_clk 1.111 ns at SS, setup | +19.2 ps after routing (+76.8 ps placed) | r13, 1297265; r09, 41d622f |
-| hold at SS and FF, 8 ps uncertainty | SS +8.0 ps, FF -0.3 ps (3 endpoints) | r13, 1297265 |
+| core_clk 1.111 ns at SS, setup | +19.2 ps after routing by the sign-off, +15.6 ps in r14 (+76.8 ps placed) | r13, 1297265; r14, ed4f036; r09, 41d622f |
+| hold at SS and FF, 8 ps uncertainty | SS +8.0 ps, FF -0.3 ps (3 endpoints) by the sign-off; FF -3.7 ps on three macro inputs after the tie and hold changes of r14 (flow's report) | r13, 1297265; r14, ed4f036 |
 | scan shift at 100 MHz | all 8 chains shift (8,640 flops); shift-mode reset bound fixed in de4134a | r10; r13 |
 | utilization about 54%, outline about 2:1 | 53.3% placed; 59.0% routed (sign-off's measure, with taps) | r09; r13 |
 | SLVT at most 32% of instances | 12.5% placed | r09, 41d622f |
