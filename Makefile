@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 NUM_CORES ?= 8
 
-.PHONY: all test bench early signoff clean
+.PHONY: all test bench early signoff macro-libs check-bumps clean
 
 all: test
 
@@ -14,17 +14,31 @@ include $(wildcard mk/*.mk)
 test:
 	bash scripts/ci_checks.sh
 
+# Copy the macros' Liberty without the platform's placeholder power for the sign-off
+MACRO_NAMES = fakeregfile_64x64 fakeregfile_128x64
+macro-libs: $(MACRO_NAMES:%=build/macros/%.lib)
+
+build/macros/%.lib: scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	python3 scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# Compare the sign-off's IR sources with the bump points of the built grid
+check-bumps:
+	python3 scripts/check_bumps.py signoff/vrob.toml $(FLOW_REPORTS)/bump_sources.toml
+
 # Run the testbench alone through the sign-off tool
-bench:
+bench: macro-libs
 	signoff run signoff/vrob.toml --only lock,design,bench --out build/signoff/bench
 
 # Rebuild from a clean checkout to GDS, then run the sign-off and the project's own checks
 signoff:
 	$(MAKE) flow-clean
 	$(MAKE) finish NUM_CORES=$(NUM_CORES)
+	$(MAKE) macro-libs
 	status=0; \
-	signoff run signoff/vrob.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	signoff run signoff/vrob.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-bumps || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-clock-tree || status=1; \
 	$(MAKE) scan-shift-sim || status=1; \
 	$(MAKE) fourstate-sim || status=1; \

@@ -1,8 +1,9 @@
 # VROB bump lattice and IR sources
 
 # Bumps at a 50 um pitch in a VDD and VSS checkerboard, centred on the die, every 20 um pad inside it.
-# Each bump feeds the grid where its net's M9 straps cross its net's M8 straps under the pad.
-proc vrob_bump_sources {{pitch 50.0} {pad 20.0}} {
+# Each bump feeds its net's M9 straps under the pad, at points 2 um apart along each strap's centre line,
+# since one point per strap crossing overstates the current crowding at the pad.
+proc vrob_bump_sources {{pitch 50.0} {pad 20.0} {step 2.0}} {
     set block [ord::get_db_block]
     set micron [expr {double([$block getDbUnitsPerMicron])}]
     set die [$block getDieArea]
@@ -17,48 +18,43 @@ proc vrob_bump_sources {{pitch 50.0} {pad 20.0}} {
     set y0 [expr {[$die yMin] / $micron + ($height - $pitch * ($rows - 1)) / 2.0}]
     puts "Bumps: $columns x $rows at $pitch um, first centre at ([format %.3f $x0], [format %.3f $y0]) um on a [format %.3f $width] x [format %.3f $height] um die"
 
-    # Collect each supply net's straps on M9 (x spans) and M8 (y spans)
+    # Collect each supply net's M9 straps
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} {
             utl::error FLW 942 "no supply net $net_name"
         }
-        set columns_of($net_name) {}
-        set rows_of($net_name) {}
+        set straps($net_name) {}
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                if {[$box isVia]} continue
-                set layer [[$box getTechLayer] getName]
-                if {$layer eq "M9"} {
-                    lappend columns_of($net_name) [list [expr {[$box xMin] / $micron}] [expr {[$box xMax] / $micron}]]
-                } elseif {$layer eq "M8"} {
-                    lappend rows_of($net_name) [list [expr {[$box yMin] / $micron}] [expr {[$box yMax] / $micron}]]
-                }
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                lappend straps($net_name) [list [expr {[$box xMin] / $micron}] [expr {[$box xMax] / $micron}] \
+                    [expr {[$box yMin] / $micron}] [expr {[$box yMax] / $micron}]]
             }
         }
     }
 
     set sources {VDD {} VSS {}}
     set half [expr {$pad / 2.0}]
+    set count [expr {int(round($pad / $step))}]
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
             set net_name [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
             set x [expr {$x0 + $column * $pitch}]
             set y [expr {$y0 + $row * $pitch}]
             set points {}
-            foreach span [lsort -unique $columns_of($net_name)] {
-                lassign $span left right
+            foreach strap [lsort -unique $straps($net_name)] {
+                lassign $strap left right bottom top
                 set centre_x [expr {($left + $right) / 2.0}]
                 if {$centre_x < $x - $half || $centre_x > $x + $half} continue
-                foreach cross [lsort -unique $rows_of($net_name)] {
-                    lassign $cross bottom top
-                    set centre_y [expr {($bottom + $top) / 2.0}]
-                    if {$centre_y < $y - $half || $centre_y > $y + $half} continue
-                    lappend points [list [format %.3f $centre_x] [format %.3f $centre_y]]
+                for {set index 0} {$index < $count} {incr index} {
+                    set point_y [expr {$y - $half + ($index + 0.5) * $step}]
+                    if {$point_y < $bottom || $point_y > $top} continue
+                    lappend points [list [format %.3f $centre_x] [format %.3f $point_y]]
                 }
             }
             if {![llength $points]} {
-                utl::error FLW 943 "the $net_name bump at ([format %.3f $x], [format %.3f $y]) covers no $net_name strap crossing"
+                utl::error FLW 943 "the $net_name bump at ([format %.3f $x], [format %.3f $y]) covers no $net_name M9 strap"
             }
             dict lappend sources $net_name {*}$points
             puts "  $net_name bump at ([format %.3f $x], [format %.3f $y]): [llength $points] feed points"

@@ -41,9 +41,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-# Core of 3362 sites by 336 rows (181.548 x 90.72 um) inside a 2.16 um margin, which puts the macro pins on M4 tracks.
-export DIE_AREA = 0 0 185.868 95.040
-export CORE_AREA = 2.160 2.160 183.708 92.880
+# Core of 3533 sites by 354 rows (190.782 x 95.58 um) inside a 2.16 um margin, which puts the macro pins on M4 tracks.
+# The outline is frozen with the RTL, from the routed area of run r14.
+export DIE_AREA = 0 0 195.102 99.900
+export CORE_AREA = 2.160 2.160 192.942 97.740
 export FOOTPRINT_TCL = $(VROB_FLOW)/io.tcl
 export MACRO_PLACEMENT_TCL = $(VROB_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -109,7 +109,10 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Repair setup and hold at both corners
+source $::env(VROB_FLOW)/macro_hold.tcl
+vrob_macro_hold_margin 1
 repair_timing_helper
+vrob_macro_hold_margin 0
 lappend report {*}[vrob_slack_lines "after repair"]
 
 # Free the scan enable

@@ -20,3 +20,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Extraction left the fast corner's hold slack about 5 ps below the global-route estimate on input-port paths
 # (dispatch_pc into alloc/stage_pc), so this repair keeps 10 ps where the one after the tree keeps 5.
 set ::env(HOLD_SLACK_MARGIN) 10
+
+# Repair the macro inputs with more hold margin
+source $::env(VROB_FLOW)/macro_hold.tcl
+vrob_macro_hold_margin 1

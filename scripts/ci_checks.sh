@@ -34,11 +34,13 @@ verdict() {
 }
 
 mkdir -p build/ci
+make -s macro-libs || exit 1
 
 step function verdict build/ci/function.log signoff/vrob.toml -j "$cores" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make flow-ci NUM_CORES="$cores"
 step early verdict build/ci/early.log signoff/vrob.toml -j "$cores" --early "$(make -s flow-placed-odb)" --out build/signoff/ci-early
 step floorplan make check-floorplan
+step bumps make check-bumps
 
 echo "failed steps: ${names[*]:-none}"
 echo "ci: $passed passed, $failed failed"

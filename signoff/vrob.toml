@@ -19,18 +19,23 @@ name = "shift"
 sdc = ["flow/vrob_shift.sdc"]
 
 # Own models of the register-file macros, with the LEF's pins
+# The Liberty is the platform's typical view without its placeholder power (make macro-libs), so that each macro
+# draws only the specification's estimate in power.macro_mw.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib = { typical = "build/macros/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
-# Bump feed points on the M9 straps, as flow/bumps.tcl writes them for the current die
+# Bump feed points on the M9 straps, copied from the grid script's bump_sources.toml for the frozen outline;
+# make check-bumps compares them with the built grid
 [power]
-sources.VDD = [["M9", 19.160, 19.160], ["M9", 19.160, 29.160], ["M9", 9.160, 19.160], ["M9", 9.160, 29.160], ["M9", 109.160, 19.160], ["M9", 109.160, 29.160], ["M9", 119.160, 19.160], ["M9", 119.160, 29.160], ["M9", 59.160, 69.160], ["M9", 59.160, 79.160], ["M9", 69.160, 69.160], ["M9", 69.160, 79.160], ["M9", 159.160, 69.160], ["M9", 159.160, 79.160], ["M9", 169.160, 69.160], ["M9", 169.160, 79.160]]
-sources.VSS = [["M9", 64.160, 14.160], ["M9", 64.160, 24.160], ["M9", 74.160, 14.160], ["M9", 74.160, 24.160], ["M9", 164.160, 14.160], ["M9", 164.160, 24.160], ["M9", 174.160, 14.160], ["M9", 174.160, 24.160], ["M9", 14.160, 64.160], ["M9", 14.160, 74.160], ["M9", 24.160, 64.160], ["M9", 24.160, 74.160], ["M9", 114.160, 64.160], ["M9", 114.160, 74.160], ["M9", 124.160, 64.160], ["M9", 124.160, 74.160]]
+sources.VDD = [["M9", 19.160, 15.950], ["M9", 19.160, 17.950], ["M9", 19.160, 19.950], ["M9", 19.160, 21.950], ["M9", 19.160, 23.950], ["M9", 19.160, 25.950], ["M9", 19.160, 27.950], ["M9", 19.160, 29.950], ["M9", 19.160, 31.950], ["M9", 19.160, 33.950], ["M9", 29.160, 15.950], ["M9", 29.160, 17.950], ["M9", 29.160, 19.950], ["M9", 29.160, 21.950], ["M9", 29.160, 23.950], ["M9", 29.160, 25.950], ["M9", 29.160, 27.950], ["M9", 29.160, 29.950], ["M9", 29.160, 31.950], ["M9", 29.160, 33.950], ["M9", 119.160, 15.950], ["M9", 119.160, 17.950], ["M9", 119.160, 19.950], ["M9", 119.160, 21.950], ["M9", 119.160, 23.950], ["M9", 119.160, 25.950], ["M9", 119.160, 27.950], ["M9", 119.160, 29.950], ["M9", 119.160, 31.950], ["M9", 119.160, 33.950], ["M9", 129.160, 15.950], ["M9", 129.160, 17.950], ["M9", 129.160, 19.950], ["M9", 129.160, 21.950], ["M9", 129.160, 23.950], ["M9", 129.160, 25.950], ["M9", 129.160, 27.950], ["M9", 129.160, 29.950], ["M9", 129.160, 31.950], ["M9", 129.160, 33.950], ["M9", 69.160, 65.950], ["M9", 69.160, 67.950], ["M9", 69.160, 69.950], ["M9", 69.160, 71.950], ["M9", 69.160, 73.950], ["M9", 69.160, 75.950], ["M9", 69.160, 77.950], ["M9", 69.160, 79.950], ["M9", 69.160, 81.950], ["M9", 69.160, 83.950], ["M9", 79.160, 65.950], ["M9", 79.160, 67.950], ["M9", 79.160, 69.950], ["M9", 79.160, 71.950], ["M9", 79.160, 73.950], ["M9", 79.160, 75.950], ["M9", 79.160, 77.950], ["M9", 79.160, 79.950], ["M9", 79.160, 81.950], ["M9", 79.160, 83.950], ["M9", 169.160, 65.950], ["M9", 169.160, 67.950], ["M9", 169.160, 69.950], ["M9", 169.160, 71.950], ["M9", 169.160, 73.950], ["M9", 169.160, 75.950], ["M9", 169.160, 77.950], ["M9", 169.160, 79.950], ["M9", 169.160, 81.950], ["M9", 169.160, 83.950], ["M9", 179.160, 65.950], ["M9", 179.160, 67.950], ["M9", 179.160, 69.950], ["M9", 179.160, 71.950], ["M9", 179.160, 73.950], ["M9", 179.160, 75.950], ["M9", 179.160, 77.950], ["M9", 179.160, 79.950], ["M9", 179.160, 81.950], ["M9", 179.160, 83.950]]
+sources.VSS = [["M9", 64.160, 15.950], ["M9", 64.160, 17.950], ["M9", 64.160, 19.950], ["M9", 64.160, 21.950], ["M9", 64.160, 23.950], ["M9", 64.160, 25.950], ["M9", 64.160, 27.950], ["M9", 64.160, 29.950], ["M9", 64.160, 31.950], ["M9", 64.160, 33.950], ["M9", 74.160, 15.950], ["M9", 74.160, 17.950], ["M9", 74.160, 19.950], ["M9", 74.160, 21.950], ["M9", 74.160, 23.950], ["M9", 74.160, 25.950], ["M9", 74.160, 27.950], ["M9", 74.160, 29.950], ["M9", 74.160, 31.950], ["M9", 74.160, 33.950], ["M9", 164.160, 15.950], ["M9", 164.160, 17.950], ["M9", 164.160, 19.950], ["M9", 164.160, 21.950], ["M9", 164.160, 23.950], ["M9", 164.160, 25.950], ["M9", 164.160, 27.950], ["M9", 164.160, 29.950], ["M9", 164.160, 31.950], ["M9", 164.160, 33.950], ["M9", 174.160, 15.950], ["M9", 174.160, 17.950], ["M9", 174.160, 19.950], ["M9", 174.160, 21.950], ["M9", 174.160, 23.950], ["M9", 174.160, 25.950], ["M9", 174.160, 27.950], ["M9", 174.160, 29.950], ["M9", 174.160, 31.950], ["M9", 174.160, 33.950], ["M9", 14.160, 65.950], ["M9", 14.160, 67.950], ["M9", 14.160, 69.950], ["M9", 14.160, 71.950], ["M9", 14.160, 73.950], ["M9", 14.160, 75.950], ["M9", 14.160, 77.950], ["M9", 14.160, 79.950], ["M9", 14.160, 81.950], ["M9", 14.160, 83.950], ["M9", 24.160, 65.950], ["M9", 24.160, 67.950], ["M9", 24.160, 69.950], ["M9", 24.160, 71.950], ["M9", 24.160, 73.950], ["M9", 24.160, 75.950], ["M9", 24.160, 77.950], ["M9", 24.160, 79.950], ["M9", 24.160, 81.950], ["M9", 24.160, 83.950], ["M9", 114.160, 65.950], ["M9", 114.160, 67.950], ["M9", 114.160, 69.950], ["M9", 114.160, 71.950], ["M9", 114.160, 73.950], ["M9", 114.160, 75.950], ["M9", 114.160, 77.950], ["M9", 114.160, 79.950], ["M9", 114.160, 81.950], ["M9", 114.160, 83.950], ["M9", 124.160, 65.950], ["M9", 124.160, 67.950], ["M9", 124.160, 69.950], ["M9", 124.160, 71.950], ["M9", 124.160, 73.950], ["M9", 124.160, 75.950], ["M9", 124.160, 77.950], ["M9", 124.160, 79.950], ["M9", 124.160, 81.950], ["M9", 124.160, 83.950]]
 
 # Ring port handshake levels and in-reset bits, two flops in the receiving domain
 [[crossing]]
