@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 NUM_CORES ?= 8
 
-.PHONY: all test bench early signoff macro-libs check-bumps clean
+.PHONY: all test bench early signoff macro-libs check-bumps ir-map clean
 
 all: test
 
@@ -26,6 +26,11 @@ build/macros/%.lib: scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NL
 check-bumps:
 	python3 scripts/check_bumps.py signoff/vrob.toml $(FLOW_REPORTS)/bump_sources.toml
 
+# Draw the static IR map of the last full sign-off run
+IR_DIE = $(shell awk '/^export DIE_AREA/ { print $$6, $$7 }' flow/config.mk)
+ir-map:
+	python3 scripts/ir_map.py --ir build/signoff/vrob/ir --config signoff/vrob.toml --die $(IR_DIE) --out build/signoff/vrob_ir.png
+
 # Run the testbench alone through the sign-off tool
 bench: macro-libs
 	signoff run signoff/vrob.toml --only lock,design,bench --out build/signoff/bench
@@ -34,13 +39,15 @@ bench: macro-libs
 signoff:
 	$(MAKE) flow-clean
 	$(MAKE) finish NUM_CORES=$(NUM_CORES)
+	$(MAKE) eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) macro-libs
 	status=0; \
 	signoff run signoff/vrob.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) ir-map || status=1; \
 	$(MAKE) check-bumps || status=1; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) check-clock-tree || status=1; \
-	$(MAKE) scan-shift-sim || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-clock-tree CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) scan-shift-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
 	exit $$status
 

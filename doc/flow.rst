@@ -73,38 +73,32 @@ Core size
 ~~~~~~~~~
 
 The outline is a rectangle of about 2:1 at 54% utilization, where utilization
-is the area of the standard cells after scan insertion (no fill, decap or
-taps) plus the macros, over the core area. Until RTL freeze the core is
-derived from the latest synthesis:
-
-#. Take the cell area of the synthesized netlist without the macros.
-#. Add the scan swap, which replaces each ``DFFHQNx1`` (0.2916 um2) by an
-   ``SDFHx1`` (0.3645 um2).
-#. Add the macros' LEF area, 4 x 234.08 + 4 x 280.90 = 2,060 um2.
-#. Divide by 0.54 and take a 2:1 rectangle in whole sites (0.054 um) and rows
-   (0.27 um).
-
-The first synthesis of the full RTL gave 63,652 cells and 7,505 um2 of cells,
-which set a first core of 194.4 x 97.2 um. The RTL then shrank, and the window
-depth was set to 4 (see the specification's Sizing section). The core now
-follows the synthesis at that depth, 51,146 cells and 8,640 flops:
+is the area of the standard cells (no fill, decap or taps) plus the macros,
+over the core area. The outline is frozen with the RTL. It is derived from the
+routed area of run r14, because the clock tree, hold repair and tie cells add
+about 15% to the cell area of the scan netlist:
 
 =====================================  ============
 item                                   area (um2)
 =====================================  ============
-cells after synthesis, no macros       6,204
-scan swap                              +630
-macros                                 2,060
-total                                  8,894
-core at 54%                            16,471
+standard cells, routed (r14)           7,765
+macros (4 x 234.08 + 4 x 280.90)       2,060
+total                                  9,825
+core at 54%                            18,194
 =====================================  ============
 
-A 2:1 core of that area is 3362 sites by 336 rows (181.548 x 90.72 um). The
+A 2:1 core of that area in whole sites (0.054 um) and an even number of rows
+(0.27 um) is 3533 sites by 354 rows, 190.782 x 95.58 um or 18,235 um2. The
 core lies 2.16 um inside the die on every side, which is a whole number of
 rows and puts the macros' M4 pins on the M4 tracks (2.16 um is 45 tracks of
-0.048 um), so the die is 185.868 x 95.04 um. ``flow/config.mk`` holds these
-numbers in ``DIE_AREA`` and ``CORE_AREA``. ``cell_count.py`` prints the same
-figures for each new synthesis. The outline is fixed at RTL freeze.
+0.048 um), so the die is 195.102 x 99.9 um, or 19,491 um2. ``flow/config.mk``
+holds these numbers in ``DIE_AREA`` and ``CORE_AREA``.
+
+Before the freeze the core followed each synthesis: the cell area of the
+netlist, plus the scan swap (each ``DFFHQNx1`` of 0.2916 um2 becomes an
+``SDFHx1`` of 0.3645 um2), plus the macros, divided by 0.54. That gave
+181.548 x 90.72 um at window depth 4, and the routed design then stood at 59.7%
+(r14). ``cell_count.py`` still prints the synthesis figures for each run.
 
 Macro row
 ~~~~~~~~~
@@ -171,13 +165,28 @@ Bumps and IR sources
 
 ``flow/bumps.tcl`` runs after the grid. It reads the die box and lays out the
 bump lattice at a 50 um pitch, VDD and VSS in a checkerboard, centred on the
-die with every 20 um pad inside it. A die of 185.868 x 95.04 um holds 4 x 2
-bumps, the first centre at (17.934, 22.52) um. Each bump feeds the grid where
-its own net's M9 straps cross its M8 straps under the pad, four points a bump.
-The script writes these points as ``sources.VDD`` and ``sources.VSS`` lines
-for the sign-off configuration's ``[power]`` table to
-``build/flow/reports/asap7/vrob/base/bump_sources.toml``. The IR analysis
-itself is not part of this flow.
+die with every 20 um pad inside it. The frozen die of 195.102 x 99.9 um holds
+4 x 2 bumps, the first centre at (22.551, 24.95) um. Each bump feeds the two
+M9 straps of its own net under the pad, at points 2 um apart along each
+strap's centre line, 20 points a bump. The first runs fed each bump only
+where its M9 straps cross its M8 straps, four points a bump, which put the
+whole current through four spots of the thin M9 and overstated the drop. The
+script writes the points as ``sources.VDD`` and ``sources.VSS`` lines to
+``build/flow/reports/asap7/vrob/base/bump_sources.toml``. They are copied into
+the ``[power]`` table of ``signoff/vrob.toml``, and ``make check-bumps`` fails
+when the two differ, for example after a change of outline or of the M9
+straps.
+
+The IR analysis is the sign-off's. The platform's register-file Liberty
+carries placeholder power (about 4.9 mW of clock-pin energy and 0.13 mW of
+leakage for each macro), which the specification replaces by its estimates of
+1.2 and 2.0 mW a macro. ``make macro-libs`` therefore writes a copy of each
+macro's Liberty without its ``internal_power`` groups and cell leakage to
+``build/macros`` with ``scripts/macro_liberty.py``, and the sign-off
+configuration names these copies. Their timing tables are the platform's.
+``make ir-map`` draws the sign-off's node voltages of both rails as
+``build/signoff/vrob_ir.png``, blue for no drop and red for the 2.4% limit,
+with the feed points in white.
 
 Constraints
 -----------
@@ -324,8 +333,11 @@ and a margin of 20 ps asked for a buffer on each of them (over 10,000 in all).
 Hold is repaired again on the global routes. The register files need 50 ps
 of hold on every input at every corner, which their Liberty states. Each is
 clocked at the end of its own buffer's net, whose extracted delay moved by more
-than 10 ps from the global-route estimate in r14, so macro inputs are the
-endpoints closest to a hold miss on the final layout.
+than 10 ps from the global-route estimate in r14, where three ``old_tags``
+inputs missed hold by up to 3.7 ps. ``flow/macro_hold.tcl`` therefore raises
+the hold uncertainty at the macros' clock pins from 8 to 23 ps for the hold
+repairs after the tree and on the global routes, and takes it off again after
+each, so that only the macro inputs get the extra 15 ps.
 
 The tree of r13 and r14, from ``make check-clock-tree`` on the tree's database
 with placement parasitics, is shown below. Insertion is from the clock port to
@@ -377,6 +389,30 @@ corners, and ``flow/final_report.tcl`` reads it again for each corner and
 writes ``final_timing.txt`` and the worst paths (``final_setup_paths.txt``,
 ``final_hold_paths.txt``).
 
+Routed ECO
+----------
+
+``make eco`` is the last stage. It copies ``6_final.odb``, its SDC and SPEF
+into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
+``flow/eco.tcl`` on them:
+
+#. It reads the SPEF at each corner and the functional SDC with the built
+   tree, and reports slack.
+#. It removes the filler cells and repairs hold with a margin of 4 ps (the
+   macro inputs with their extra 15 ps), then setup, on the extracted
+   parasitics.
+#. It locks every cell that was there before, legalizes the new ones, and
+   unlocks them again, so that only new cells move.
+#. It destroys the wires of every net that touches a new cell, routes those
+   nets again (incremental global route, then detailed route) and puts the
+   filler cells back.
+
+ORFS's final report and GDS steps then run in the ``eco`` variant, which holds
+the database that the sign-off, the clock-tree check, the floorplan check and
+the scan shift read. On r14 the ECO took 15 min at 6 threads: ten hold buffers,
+most of it in detailed route, which checks the whole design again and needed
+10 GB.
+
 Running the flow
 ----------------
 
@@ -391,16 +427,20 @@ target                     what it does                                         
 ``make place``             placement, stitching, repair and the timing report          7.5 min
 ``make flow-ci``           synthesis to global placement, then ``flow-checks``         6 to 7.5 min
 ``make flow-checks``       constraint, macro and supply checks on the placed database  30 s
-``make check-floorplan``   floorplan and scan targets on the placed database           10 s
+``make check-floorplan``   floorplan and scan targets, by default on the placed        10 s
+                           database (``CHECK_FLOORPLAN_ODB`` names another)
 ``make flow-early``        ``signoff run --early`` on the placed database              1 to 1.5 min
 ``make flow-image``        the layout picture ``runs/vrob_placed.png``                 under 1 min
 ``make cts``               clock tree and the repair after it                          5 min
 ``make route``             global route, detailed route and filler cells               27 to 35 min
 ``make finish``            final report, SPEF and GDS (``make gds`` is the same)       4 min
+``make eco``               the routed ECO, then its final report and GDS               15 min
 ``make check-clock-tree``  skew, insertion and slew of the clock trees, both modes     3 min
 ``make flow-route-image``  the layout picture ``runs/vrob_routed.png``                 under 1 min
 ``make flow-step``         one ORFS step, named by ``STEP``
 ``make flow-clean``        removes the flow's build folders
+``make macro-libs``        the macros' Liberty without placeholder power, for sign-off
+``make check-bumps``       the sign-off's IR sources against the built grid
 =========================  ==========================================================  ====================
 
 The times are at 8 threads, those of the later stages from r14. Most of the
@@ -453,7 +493,9 @@ channel, the pin edges and order (as *VROB interface* gives it), the 40% split,
 ``core_clk`` at the centre, pin layers, the routing layer settings and the
 supply-only M8 and M9, every flop a scan flop with SE from ``scan_en``, and the
 eight chains traced from ``scan_in[i]`` to ``scan_out[i]`` on one clock each.
-It also prints the SLVT share for information.
+It also checks that SLVT cells are at most 32% of the standard cells
+(``CHECK_SLVT_MAX_PCT`` sets another bound, which is how the item was seen to
+fail). ``make signoff`` runs it on the final database.
 
 Clock tree check
 ~~~~~~~~~~~~~~~~

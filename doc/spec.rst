@@ -225,9 +225,21 @@ Floorplan
 The outline is a rectangle of about 2:1 at 54% utilization. Utilization is the
 area of standard cells (without fill, decap and taps) and macros over the core
 area, measured by the project's own floorplan check. The macros take
-4 x 234 + 4 x 281 = 2,060 um2. The outline is fixed at RTL freeze from the
-measured area. Until then the flow derives it from the synthesized area, as
-*VROB physical flow* describes.
+4 x 234 + 4 x 281 = 2,060 um2.
+
+The RTL is frozen at commit de4134a, and the outline with it. The routed design of run r14 has
+7,765 um2 of standard cells, so cells and macros take 9,825 um2, and 54% of
+that is a core of 18,194 um2. In whole sites and rows this gives:
+
+==============  =====================  ==========
+item            size (um)              area (um2)
+==============  =====================  ==========
+core            190.782 x 95.58        18,235
+die             195.102 x 99.9         19,491
+==============  =====================  ==========
+
+The core lies 2.16 um inside the die on every side. From now on an RTL change
+needs a reason from a report, a review or a failing test.
 
 The data flow runs from the north edge down and back. The coalescer and the
 head window sit under the lane pins, commit in the middle of the north band,
@@ -250,7 +262,8 @@ die: with a die of W x H um and nx x ny bumps, the first centre is at
 ((W - 50(nx - 1))/2, (H - 50(ny - 1))/2), and every 20 um pad lies inside the
 die, so nx = floor((W - 20)/50) + 1 and ny = floor((H - 20)/50) + 1. A die of
 180 x 90 um carries 4 x 2 bumps, and 170 x 70 um is the smallest outline that
-keeps them.
+keeps them. The frozen die of 195.102 x 99.9 um carries 4 x 2 bumps, and each
+bump feeds its net's M9 straps under the pad at points 2 um apart.
 
 The requirement is a static drop of 3% per rail at 1.25 times the power-virus
 power. Static drop is proportional to current, so the sign-off limit is 2.4%

@@ -7,6 +7,10 @@ FLOW_CORES ?= $(or $(NUM_CORES),8)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vrob/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/vrob/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/vrob/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/vrob/eco
+
+# The final database is the ECO's once it exists
+FINAL_RESULTS = $(if $(wildcard $(ECO_RESULTS)/6_final.spef),$(ECO_RESULTS),$(FLOW_RESULTS))
 
 # The platform overwrites DONT_USE_CELLS in its own settings, so the whole list goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -22,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_ENV = TMPDIR=/tmp VROB_HOME=$(CURDIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS)
 
-.PHONY: synth synth-stat floorplan place cts route finish gds check-clock-tree flow-route-image flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
+.PHONY: eco synth synth-stat floorplan place cts route finish gds check-clock-tree flow-route-image flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
 
 # Stages
 synth:
@@ -51,6 +55,20 @@ finish: route
 	$(FLOW_ENV) $(ORFS) SKIP_REPORT_METRICS=1 finish
 
 gds: finish
+
+# Routed ECO: repair the last hold and setup misses on the final database and its SPEF, reroute the touched nets,
+# then write the final database and GDS again under the eco variant
+eco:
+	@test -f $(FLOW_RESULTS)/6_final.spef || { echo "eco: no $(FLOW_RESULTS)/6_final.spef; run make finish first"; exit 1; }
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(FLOW_ENV) $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the ECO wrote no database"; exit 1; }
+	$(FLOW_ENV) $(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds
 
 # One ORFS step on its own, for example STEP=do-3_5_place_dp
 flow-step:
@@ -82,14 +100,14 @@ flow-image:
 		openroad -no_init -exit -threads 4 flow/image.tcl
 
 # Clock tree check in both modes, on the final database and its SPEF once it exists, else on the tree
-CLOCK_ODB ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/4_cts.odb)
-CLOCK_SPEF ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef,)
+CLOCK_ODB ?= $(if $(wildcard $(FINAL_RESULTS)/6_final.spef),$(FINAL_RESULTS)/6_final.odb,$(FLOW_RESULTS)/4_cts.odb)
+CLOCK_SPEF ?= $(if $(wildcard $(FINAL_RESULTS)/6_final.spef),$(FINAL_RESULTS)/6_final.spef,)
 check-clock-tree:
 	$(FLOW_ENV) CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=func FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 	$(FLOW_ENV) CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=shift FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 
 flow-route-image:
-	$(FLOW_ENV) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/runs/vrob_routed.png IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	$(FLOW_ENV) CHECK_ODB=$(FINAL_RESULTS)/6_final.odb IMAGE_FILE=$(CURDIR)/runs/vrob_routed.png IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads 4 flow/image.tcl
 
 flow-clean:

@@ -1,7 +1,7 @@
 # Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
 
 VIEW_DIR ?= $(CURDIR)/build/views
-VIEW_RESULTS ?= $(CURDIR)/build/flow/results/asap7/vrob/base
+VIEW_RESULTS ?= $(FINAL_RESULTS)
 VIEW_ENV = TMPDIR=/tmp VROB_HOME=$(CURDIR) VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(VIEW_RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR)
 
 .PHONY: views

@@ -27,6 +27,7 @@ run                         date        commit                      stage reache
 `r13-route`_                2026-12-24  1297265 + uncommitted       6 (GDS)        +19.2     0          -2.4      0         0    7,590      57,174     58.6%
 `r13-signoff-trial`_        2026-12-24  1297265 + uncommitted       6 (GDS)        +19.2     0          -0.3      0         0    7,590      57,174     59.0%
 `r14-route-ties`_           2026-12-24  dc4d895 + uncommitted       6 (GDS)        +15.6     0          -3.7      0         0    7,765      59,626     59.7%
+`r15-ir-sources`_           2026-12-24  ed4f036 + uncommitted       IR on r14      \-        \-         \-        \-        \-   \-         \-         \-
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -44,6 +45,7 @@ run                         date        commit                      stage reache
 .. _r13-route: r13-route.rst
 .. _r13-signoff-trial: r13-signoff-trial.rst
 .. _r14-route-ties: r14-route-ties.rst
+.. _r15-ir-sources: r15-ir-sources.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The

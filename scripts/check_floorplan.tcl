@@ -425,7 +425,8 @@ set ring_chains [llength [lsearch -all $clocks ring_clk]]
 item [expr {$core_chains == 7 && $ring_chains == 1}] "chain clocks" "$core_chains on core_clk, $ring_chains on ring_clk"
 item [expr {[dict size $stitched] == [llength $flops]}] "chain cover" "[dict size $stitched] of [llength $flops] scan flops in a chain"
 
-# Share of SLVT cells, for information
+# Share of SLVT cells, at most 32% of the standard cells
+set slvt_limit [expr {[info exists ::env(CHECK_SLVT_MAX_PCT)] ? $::env(CHECK_SLVT_MAX_PCT) : 32.0}]
 set slvt 0
 set counted 0
 foreach inst [$block getInsts] {
@@ -436,7 +437,9 @@ foreach inst [$block getInsts] {
         incr slvt
     }
 }
-puts [format "info  SLVT share: %d of %d cells, %.1f%%" $slvt $counted [expr {100.0 * $slvt / max($counted, 1)}]]
+set slvt_share [expr {100.0 * $slvt / max($counted, 1)}]
+item [expr {$counted > 0 && $slvt_share <= $slvt_limit}] "SLVT share" \
+    [format "%d of %d cells, %.1f%%, at most %.0f%%" $slvt $counted $slvt_share $slvt_limit]
 
 puts "Floorplan check: $checked items, $failures failed"
 if {$failures} {

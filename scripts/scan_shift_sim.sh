@@ -17,6 +17,9 @@ fail() {
 
 # Pick the design
 design="${1:-}"
+if [ -z "$design" ] && [ -f "${results%/base}/eco/6_final.odb" ]; then
+    design="${results%/base}/eco/6_final.odb"
+fi
 if [ -z "$design" ]; then
     for stage in 6_final 5_route 4_cts 3_place 3_3_place_gp; do
         if [ -f "$results/$stage.odb" ]; then

@@ -3,11 +3,11 @@
 include = "signoff/vrob.limits.toml"
 design = "design.json"
 
-# Built by make finish
+# Built by make finish and make eco
 [files]
 synth = "build/flow/results/asap7/vrob/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vrob/base/6_final.odb"
-gds = "build/flow/results/asap7/vrob/base/6_final.gds"
+odb = "build/flow/results/asap7/vrob/eco/6_final.odb"
+gds = "build/flow/results/asap7/vrob/eco/6_final.gds"
 
 # Functional and scan shift modes
 [[mode]]

@@ -1,0 +1,80 @@
+# VROB routed ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+source $::env(VROB_FLOW)/slack.tcl
+set block [ord::get_db_block]
+
+# Time the routed design on its extracted parasitics
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+}
+set ::clock_tree_built 1
+source $::env(VROB_FLOW)/vrob_func.sdc
+set_propagated_clock [all_clocks]
+set report [vrob_slack_lines "routed"]
+
+# Take out the filler cells
+remove_fillers
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+
+# Repair hold, then setup, on the extracted parasitics
+# The parasitics are final here, so 4 ps covers the difference from the sign-off's extraction. The macro inputs
+# keep their extra 15 ps, since on r14 rerouting beside them moved their slack by up to 6 ps.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(VROB_FLOW)/macro_hold.tcl
+vrob_macro_hold_margin 1
+repair_timing -hold -hold_margin 4 -verbose
+vrob_macro_hold_margin 0
+repair_timing -setup -setup_margin 0 -verbose
+lappend report {*}[vrob_slack_lines "repaired"]
+
+# Legalize the new cells around the locked ones
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+lappend report "added [llength $added] cells"
+
+# Reroute every net that touches a new cell
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+lappend report "rerouted [dict size $touched] nets"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+puts [join $report "\n"]
+set handle [open $::env(REPORTS_DIR)/eco_timing.txt w]
+puts $handle [join $report "\n"]
+close $handle
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
