@@ -398,14 +398,19 @@ into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
 
 #. It reads the SPEF at each corner and the functional SDC with the built
    tree, and reports slack.
-#. It removes the filler cells and repairs hold with a margin of 4 ps (the
-   macro inputs with their extra 15 ps), then setup, on the extracted
-   parasitics.
-#. It locks every cell that was there before, legalizes the new ones, and
-   unlocks them again, so that only new cells move.
-#. It destroys the wires of every net that touches a new cell, routes those
-   nets again (incremental global route, then detailed route) and puts the
-   filler cells back.
+#. It removes the filler cells and, on the extracted parasitics, repairs slew
+   and capacitance with a 5% margin, hold with a margin of 4 ps (the macro
+   inputs with their extra 15 ps), and then setup.
+#. It locks every cell that is neither new nor resized, legalizes the rest,
+   and unlocks them again, so that only new and resized cells move.
+#. It destroys the wires of every net that touches a new or resized cell,
+   routes those nets again (incremental global route, then detailed route)
+   and puts the filler cells back.
+
+The slew repair is there because the first clean build of the frozen outline
+left a BUFx10 in the refill queue driving 98 loads at 342 ps at the fast
+corner, over the Liberty's 320 ps, which the global-route estimate had kept
+under the limit.
 
 ORFS's final report and GDS steps then run in the ``eco`` variant, which holds
 the database that the sign-off, the clock-tree check, the floorplan check and

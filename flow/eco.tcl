@@ -18,15 +18,21 @@ set report [vrob_slack_lines "routed"]
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [[$inst getMaster] getName]
 }
+
+# Repair slew and capacitance on the extracted parasitics
+# In the first clean build a BUFx10 in the refill queue drove 98 loads at 342 ps of slew at the fast corner,
+# over the Liberty's 320 ps, where the global-route estimate had kept it under.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+lappend report {*}[vrob_slack_lines "design repaired"]
 
 # Repair hold, then setup, on the extracted parasitics
 # The parasitics are final here, so 4 ps covers the difference from the sign-off's extraction. The macro inputs
 # keep their extra 15 ps, since on r14 rerouting beside them moved their slack by up to 6 ps.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
 source $::env(VROB_FLOW)/macro_hold.tcl
 vrob_macro_hold_margin 1
 repair_timing -hold -hold_margin 4 -verbose
@@ -34,12 +40,17 @@ vrob_macro_hold_margin 0
 repair_timing -setup -setup_margin 0 -verbose
 lappend report {*}[vrob_slack_lines "repaired"]
 
-# Legalize the new cells around the locked ones
-set added {}
+# Legalize the new and resized cells around the locked ones
+set changed {}
 set locked {}
+set added 0
 foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-        lappend added $inst
+    set name [$inst getName]
+    if {![dict exists $existing $name]} {
+        lappend changed $inst
+        incr added
+    } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -49,11 +60,11 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-lappend report "added [llength $added] cells"
+lappend report "added $added cells, resized [expr {[llength $changed] - $added}]"
 
-# Reroute every net that touches a new cell
+# Reroute every net that touches a new or resized cell
 set touched {}
-foreach inst $added {
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
