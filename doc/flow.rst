@@ -407,6 +407,12 @@ into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
    routes those nets again (incremental global route, then detailed route)
    and puts the filler cells back.
 
+The detailed route can stop with DRT-1231 on a pin that the existing wires
+leave without an access point, even far from every change. On the first clean
+build it did so on a scan-enable pin. The script then reads the pin names from
+the router's messages, destroys their nets' wires and routes again, up to five
+times. That build needed one retry.
+
 The slew repair is there because the first clean build of the frozen outline
 left a BUFx10 in the refill queue driving 98 loads at 342 ps at the fast
 corner, over the Liberty's 320 ps, which the global-route estimate had kept

@@ -76,7 +76,35 @@ foreach inst $changed {
 }
 lappend report "rerouted [dict size $touched] nets"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route, freeing the nets of pins that the router finds no access to
+# On the first clean build the router stopped with DRT-1231 on a scan-enable pin far from every change, a pin
+# that the existing wires had left without an access point. Its net's wire is destroyed and the route run again.
+set freed 0
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt >= 5 || ![llength $pins]} {
+        error "detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line name} $pins {
+        set inst [$block findInst [file dirname $name]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed route: no pin $name in the database"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr freed
+        puts "Freed net [$net getName] of pin $name"
+    }
+}
+lappend report "detailed route in $attempt attempts, $freed nets freed for pin access"
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
