@@ -94,14 +94,16 @@ First review
        from the nearest VSS bump.
      - medium
      - The bump lattice is centred on the die by the grid script.
-     - IR run with the sources listed in its record
+     - IR runs r15 and r17, with the feed points in the sign-off
+       configuration and ``make check-bumps`` comparing them with the grid
    * - R11
      - The macros draw about 40% of the power on 13% of the area, and a stock
        M5 pitch gives each macro one or two straps.
      - medium
      - The macro row gets its own grid and a bump of each rail near each
        macro group.
-     - early IR map on the placed design; final IR run
+     - first IR map on the routed r13 (no map was made on a placed design);
+       r15 and the sign-off run r17
 
 Second review
 -------------

@@ -28,6 +28,7 @@ run                         date        commit                      stage reache
 `r13-signoff-trial`_        2026-12-24  1297265 + uncommitted       6 (GDS)        +19.2     0          -0.3      0         0    7,590      57,174     59.0%
 `r14-route-ties`_           2026-12-24  dc4d895 + uncommitted       6 (GDS)        +15.6     0          -3.7      0         0    7,765      59,626     59.7%
 `r15-ir-sources`_           2026-12-24  ed4f036 + uncommitted       IR on r14      \-        \-         \-        \-        \-   \-         \-         \-
+`r16-clean-signoff`_        2026-12-24  96344ff                     6 (GDS)        +13.8     0          +1.9      0         0    7,822      60,199     54.6%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -46,6 +47,7 @@ run                         date        commit                      stage reache
 .. _r13-signoff-trial: r13-signoff-trial.rst
 .. _r14-route-ties: r14-route-ties.rst
 .. _r15-ir-sources: r15-ir-sources.rst
+.. _r16-clean-signoff: r16-clean-signoff.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
