@@ -80,3 +80,26 @@ Project checks
 
 The SLVT item of the floorplan check and the IR map were added after this
 commit and did not run here.
+
+ECO on this database
+--------------------
+
+The routed ECO of commit e84dfe4 then ran on this base database at 8 threads.
+It buffered the two nets over the slew limit (a BUFx24 and a repeater in the
+refill queue) and seven hold endpoints, 9 cells in all, and rerouted 17 nets.
+The first detailed route stopped with DRT-1231 on
+``link[7].buffer/skid_second[23]/SE``, a scan-enable pin far from every
+change. The script freed that net and the second attempt ended with 0
+violations. The sign-off's slack, electrical, routing, placement and IR
+checks, run alone on the ECO's database from a temporary copy of the
+configuration, all passed:
+
+=====================  =============  =============
+figure                 base           after ECO
+=====================  =============  =============
+setup WNS, SS          +13.8 ps       +13.8 ps
+hold WNS, FF           +1.9 ps        +4.3 ps
+hold WNS, SS           +10.8 ps       +13.6 ps
+pins over 320 ps slew  39 (FF)        0
+IR drop, VSS           1.89%          1.89%
+=====================  =============  =============
