@@ -45,7 +45,7 @@ signoff:
 	signoff run signoff/vrob.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) check-bumps || status=1; \
-	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb CHECK_FINAL=1 || status=1; \
 	$(MAKE) check-clock-tree CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) scan-shift-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) fourstate-sim || status=1; \

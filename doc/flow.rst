@@ -506,7 +506,10 @@ supply-only M8 and M9, every flop a scan flop with SE from ``scan_en``, and the
 eight chains traced from ``scan_in[i]`` to ``scan_out[i]`` on one clock each.
 It also checks that SLVT cells are at most 32% of the standard cells
 (``CHECK_SLVT_MAX_PCT`` sets another bound, which is how the item was seen to
-fail). ``make signoff`` runs it on the final database.
+fail). ``make signoff`` runs it on the final database. The
+utilization item is judged only there (``CHECK_FINAL=1``): the outline is
+sized for the routed area, so the placed database of CI stands at about 48%,
+and CI prints that figure without judging it.
 
 Clock tree check
 ~~~~~~~~~~~~~~~~

@@ -89,8 +89,9 @@ flow-placed-odb:
 	@echo $(FLOW_RESULTS)/3_3_place_gp.odb
 
 CHECK_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+CHECK_FINAL ?= 0
 check-floorplan:
-	$(FLOW_ENV) CHECK_ODB=$(CHECK_FLOORPLAN_ODB) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+	$(FLOW_ENV) CHECK_ODB=$(CHECK_FLOORPLAN_ODB) CHECK_FINAL=$(CHECK_FINAL) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
 flow-early:
 	signoff run signoff/vrob.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
