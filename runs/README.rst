@@ -29,6 +29,7 @@ run                         date        commit                      stage reache
 `r14-route-ties`_           2026-12-24  dc4d895 + uncommitted       6 (GDS)        +15.6     0          -3.7      0         0    7,765      59,626     59.7%
 `r15-ir-sources`_           2026-12-24  ed4f036 + uncommitted       IR on r14      \-        \-         \-        \-        \-   \-         \-         \-
 `r16-clean-signoff`_        2026-12-24  96344ff                     6 (GDS)        +13.8     0          +1.9      0         0    7,822      60,199     54.6%
+`r17-signoff`_              2026-12-24  e84dfe4                     6 + ECO (GDS)  +13.8     0          +4.3      0         0    7,823      60,208     54.6%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -48,8 +49,11 @@ run                         date        commit                      stage reache
 .. _r14-route-ties: r14-route-ties.rst
 .. _r15-ir-sources: r15-ir-sources.rst
 .. _r16-clean-signoff: r16-clean-signoff.rst
+.. _r17-signoff: r17-signoff.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
-routed design of r14 is shown in ``vrob_routed.png``, with the signal wires on
-M2 to M7 and the supply nets hidden.
+routed design of r17 is shown in ``vrob_routed.png``, with the signal wires on
+M2 to M7 and the supply nets hidden, and its static IR map at the power virus
+in ``vrob_ir.png``. ``r15-ir-map-r14.png`` is the map of the r15 experiment.
+``signoff.csv`` holds the figures that r17 recorded.
