@@ -1,10 +1,9 @@
 VROB design review
 ==================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported faults that they could show. A second review of the
-plan gave further cases. The specification work and the protocol models
+Before design work the plan was read against the requirements alone, and
+concrete cases were worked through it. Each case that showed a fault is listed
+below. A second reading of the plan gave further cases. The specification work and the protocol models
 added their own. The table keeps
 each failing case, its severity, the fix or the reason for none, and the bench
 run (``+test=NAME``), model or flow run that covers it.

@@ -113,3 +113,8 @@ min = 8.0
 [[goal]]
 figure = "bench_report_to_release_cycles"
 max = 7
+
+# Outline frozen with the RTL: about 2:1 at 54% utilization, die 195.102 x 99.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 19491
