@@ -37,34 +37,42 @@ foreach warning $warnings {
 puts "check constraints: [llength $warnings] warnings reading and timing [file tail $sdc]"
 
 # Look for unconstrained endpoints, unclocked registers, loops and missing port delays
-# Shift mode holds every clock gate's SE high, which stops the gated clocks in OpenSTA, so only the functional mode is judged here.
-if {$mode eq "func"} {
-    utl::teeStringBegin
-    check_setup -verbose
-    set messages [utl::teeStringEnd]
-    set warnings [regexp -all -inline -line {^Warning: .*$} $messages]
-    foreach warning $warnings {
-        fail "check_setup: $warning"
-    }
-    puts "check setup: [llength $warnings] warnings"
-    sta::redirect_string_begin
-    report_checks -unconstrained -path_delay max -format end -group_path_count 100000
-    set messages [sta::redirect_string_end]
-    set count 0
-    set section ""
-    foreach line [split $messages "\n"] {
-        if {[regexp {^\S+ group (\S+)} $line -> section]} continue
-        if {$section eq "unconstrained" && [regexp {\sINF\s} $line]} {
-            incr count
-            if {$count <= 10} {
-                puts "  unconstrained: [lindex $line 0]"
-            }
+utl::teeStringBegin
+check_setup -verbose
+set messages [utl::teeStringEnd]
+set warnings [regexp -all -inline -line {^Warning: .*$} $messages]
+foreach warning $warnings {
+    fail "check_setup: $warning"
+}
+puts "check setup: [llength $warnings] warnings"
+sta::redirect_string_begin
+report_checks -unconstrained -path_delay max -format end -group_path_count 100000
+set messages [sta::redirect_string_end]
+set count 0
+set section ""
+foreach line [split $messages "\n"] {
+    if {[regexp {^\S+ group (\S+)} $line -> section]} continue
+    if {$section eq "unconstrained" && [regexp {\sINF\s} $line]} {
+        incr count
+        if {$count <= 10} {
+            puts "  unconstrained: [lindex $line 0]"
         }
     }
-    if {$count > 0} {
-        fail "$count unconstrained endpoints"
-    }
-    puts "check unconstrained endpoints: $count"
+}
+if {$count > 0} {
+    fail "$count unconstrained endpoints"
+}
+puts "check unconstrained endpoints: $count"
+
+# Count the scan flops that are clocked and timed in this mode
+source $::env(VROB_HOME)/flow/timed_flops.tcl
+lassign [vrob_timed_scan_flops] flops timed untimed
+puts "check timed scan flops: $timed of $flops with setup and hold at SI"
+foreach name $untimed {
+    puts "  untimed: $name"
+}
+if {$flops == 0 || $timed != $flops} {
+    fail "[expr {$flops - $timed}] of $flops scan flops untimed in $mode mode"
 }
 
 # Macros inside the core, on the manufacturing grid, placed and apart

@@ -6,10 +6,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable held on
-# Hold scan_en high: every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -37,6 +33,14 @@ set_input_delay {*}$outside -max 3000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 3000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# Scan enable from the tester
+# scan_en is timed as a tester input, not held at 1: a constant 1 on a clock gate's SE stops its clock in the timer and
+# would leave the gated flops untimed. Its paths then cover the capture cycle at the shift period as well.
+set_input_delay {*}$outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
 
 # Tester budget on the ring clock, which also shifts chain 7
 set outside [at_mean_arrival ring_clk]

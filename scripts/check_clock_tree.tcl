@@ -154,9 +154,7 @@ foreach clock [dict keys $sinks] {
     }
     if {[llength $untimed]} {
         puts "Clock $clock: [llength $untimed] sinks carry no rising edge in mode $mode, for example [lrange $untimed 0 4]"
-        if {$mode eq "func"} {
-            fail "$clock: [llength $untimed] sinks are not clocked in the functional mode"
-        }
+        fail "$clock: [llength $untimed] sinks are not clocked in mode $mode"
     }
     foreach corner $corners {
         set values {}
@@ -240,6 +238,14 @@ foreach corner $corners {
         fail "unparsed line from the slew check: $line"
     }
     puts "Clock pins over the Liberty or SDC limit at $corner: $over"
+}
+
+# Count the scan flops with setup and hold checks at SI
+source $::env(VROB_HOME)/flow/timed_flops.tcl
+lassign [vrob_timed_scan_flops] flops timed untimed
+puts "Timed scan flops in mode $mode: $timed of $flops"
+if {$flops == 0 || $timed != $flops} {
+    fail "[expr {$flops - $timed}] of $flops scan flops untimed in mode $mode, for example $untimed"
 }
 
 if {$failures} {
