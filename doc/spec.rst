@@ -196,6 +196,21 @@ on ``ring_clk``, so no chain mixes clocks, and no chain ends on the first stage
 of a synchronizer. The project's own database script swaps and stitches the
 flops, because the flow's ``scan_replace`` fails on ASAP7.
 
+In shift mode ``scan_en`` is a tester input with the shift budget (3000 ps
+from the mean clock arrival, on both clocks), not a constant. A constant 1 on
+a clock gate's SE leaves the gate's output without a clock in static timing,
+so about two thirds of the scan flops would go untimed. With ``scan_en`` free,
+shift mode times the shift path of every scan flop, the capture cycle at
+100 MHz, the ``scan_en`` buffer tree and the clock gates' SE checks. In
+functional mode ``scan_en`` is held at 0. Every one of the 8,640 scan flops
+must have setup and hold checks at its SI pin in both modes.
+
+The chains are stitched by location after global placement and stitched again
+once the clock tree is built. The second pass keeps each chain's flops and
+orders them leaf by leaf, so that consecutive flops share a leaf buffer and a
+move to another leaf goes to the nearest one with an earlier or equal clock
+where it can.
+
 Timing budgets
 --------------
 

@@ -74,6 +74,7 @@ export PRE_CTS_TCL = $(VROB_FLOW)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VROB_FLOW)/cts_repair.tcl
+export VROB_CLOCK_NDR ?= 1
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
 export HOLD_SLACK_MARGIN = 5

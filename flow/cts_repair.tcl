@@ -49,8 +49,10 @@ if {![dict size $leaves]} {
 }
 
 # Hang each macro on the register tree
-# A macro clock pin loads 25 fF, as much as a whole leaf of flops, so each macro gets its own BUFx12 beside the
-# nearest ungated leaf buffer, driven from that buffer's input net. It is then clocked level with the flops.
+# A macro clock pin loads 25 fF, as much as a whole leaf of flops, so each pin gets its own BUFx12 beside the nearest
+# ungated leaf buffer's input net, and is clocked level with the flops. The buffers stand apart down the channel, the
+# two macros that face each other across it at staggered heights, because side by side they made the worst drop of
+# run r17 on both rails.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set lines {}
 foreach inst [$block getInsts] {
@@ -69,28 +71,31 @@ foreach inst [$block getInsts] {
     set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
 
-    # Create the macro's clock buffer and net
-    set name [regsub -all {\W+} [file dirname [$inst getName]] _]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
-    set net [odb::dbNet_create $block clknet_macro_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach pin {rclk wclk} {
-        [$inst findITerm $pin] connect $net
-    }
-
-    # Place the buffer in the channel beside the clock pins
+    # Pick the channel side and the heights below the pins
     set box [$inst getBBox]
     if {$x - [$box xMin] < [$box xMax] - $x} {
         set buffer_x [expr {[$box xMin] - [$buffer_master getWidth] - int(2 * $micron)}]
+        set drops {wclk 2.0 rclk 10.0}
     } else {
         set buffer_x [expr {[$box xMax] + int(2 * $micron)}]
+        set drops {wclk 6.0 rclk 14.0}
     }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    lappend lines [format "%-32s buffer at %7.2f %6.2f um, fed from %s" [$inst getName] \
-        [expr {$buffer_x / $micron}] [expr {$y / $micron}] [$parent getName]]
+
+    # Create one clock buffer and net for each pin
+    set name [regsub -all {\W+} [file dirname [$inst getName]] _]
+    dict for {pin drop} $drops {
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_${name}_$pin]
+        set net [odb::dbNet_create $block clknet_macro_${name}_$pin]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        [$inst findITerm $pin] connect $net
+        set buffer_y [expr {$y - int($drop * $micron)}]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        lappend lines [format "%-32s %s buffer at %7.2f %6.2f um, fed from %s" [$inst getName] $pin \
+            [expr {$buffer_x / $micron}] [expr {$buffer_y / $micron}] [$parent getName]]
+    }
 }
 puts [join $lines "\n"]
 set report $lines
@@ -105,6 +110,12 @@ set ::clock_tree_built 1
 source $::env(VROB_FLOW)/vrob_func.sdc
 estimate_parasitics -placement
 lappend report {*}[vrob_slack_lines "after tree"]
+
+# Restitch the scan chains along the tree
+source $::env(VROB_FLOW)/scan_restitch.tcl
+lappend report {*}$restitch_report
+estimate_parasitics -placement
+lappend report {*}[vrob_slack_lines "restitched"]
 report_clock_skew -setup
 report_clock_skew -hold
 
@@ -115,23 +126,23 @@ repair_timing_helper
 vrob_macro_hold_margin 0
 lappend report {*}[vrob_slack_lines "after repair"]
 
-# Free the scan enable
-# In the functional constraints scan_en is held at 0, so its net is a constant and the gated registers in shift are
-# not timed for hold. Free it for one design and hold repair; its own paths are dropped meanwhile, because scan_en is a
-# constant in every mode.
+# Time the scan enable for hold
+# The functional constraints hold scan_en at 0, which leaves the shift paths of the gated registers and the scan_en
+# tree itself out of hold repair. Free it for one hold repair, as an input at the mean clock arrival with no delay.
+# Its setup is left out meanwhile: the tester drives scan_en at the 10 ns shift period, where the shift constraints
+# time it, not at the functional 1,111 ps, where its tree would read some -680 ps and hold repair would refuse to add
+# delay on the paths that share it.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-
-# Buffer the scan enable
-# Under case analysis neither the port buffering nor repair_design has touched its 8,780 loads, which slewed at 24 to 54 ns.
-repair_design_helper
+set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 lappend report {*}[vrob_slack_lines "scan_en free"]
 
 # Repair hold on the scan paths
 repair_timing_helper -hold
 lappend report {*}[vrob_slack_lines "scan hold repaired"]
-unset_path_exceptions -from [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells
@@ -143,6 +154,11 @@ lappend report {*}[vrob_slack_lines "legalized"]
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency -clocks core_clk
+
+# Put the trunk rule on the tree
+if {$::env(VROB_CLOCK_NDR)} {
+    source $::env(VROB_FLOW)/clock_ndr.tcl
+}
 
 # Count the tree
 set buffers 0
