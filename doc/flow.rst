@@ -199,7 +199,7 @@ item                ``func``                  ``shift``
 ==================  ========================  ========================
 ``core_clk``        1111 ps                   10000 ps
 ``ring_clk``        5000 ps                   10000 ps
-``scan_en``         held at 0                 held at 1
+``scan_en``         held at 0                 tester input, 3000 ps
 uncertainty         30 ps setup, 8 ps hold    30 ps setup, 8 ps hold
 cell and net OCV    5% early and late         5% early and late
 macro derate        10% early and late        10% early and late
@@ -219,7 +219,7 @@ ports                                 clock      ``func``   ``shift``
 ``store_ack_valid``                   core_clk   550 ps     3000 ps
 ``scalar_*`` in and out               core_clk   550 ps     3000 ps
 ``scan_in``, ``scan_out`` 0 to 6      core_clk   610 ps     3000 ps
-``scan_en``                           core_clk   610 ps     held at 1
+``scan_en``                           both       610 ps     3000 ps
 ``core_rst_n``                        core_clk   610 ps     3000 ps
 ``ring_*`` in and out                 ring_clk   2000 ps    3000 ps
 ``scan_in[7]``, ``scan_out[7]``       ring_clk   610 ps     3000 ps
@@ -271,12 +271,28 @@ next SI, and a ``BUFx2`` drives ``scan_out[i]`` from the last QN, in place of
 the constant that the RTL puts there. The chain lengths are written to
 ``scan_chains.txt`` in the reports folder.
 
+This first order ignores the clock tree, which does not exist yet, so
+consecutive flops of a chain often sat on different leaf buffers, and their
+hops needed hold buffers (4,730 at the tree in r16). Once the tree is built,
+``flow/scan_restitch.tcl`` orders each chain again along it. It groups the
+chain's flops by the leaf net of their clock pin and visits the leaves in a
+greedy tour whose cost is the distance plus 2 um for each picosecond by which
+the next leaf is clocked later, so that a hop rarely goes from an early leaf to
+a late one. Within a leaf the flops follow nearest first. The chain keeps its
+flops, its clock and its ends, and still never ends on a synchronizer's first
+stage. The ``scan_out`` buffer is moved beside the new last flop, and the
+report lists for each chain the leaves, the leaf changes and the stitched
+length.
+
 Placement
 ---------
 
 Global placement is timing and routability driven at a target density of
-0.65. The chains are stitched after it. ``flow/place_repair.tcl`` repairs
-setup after ORFS's design repair, and detailed placement then legalizes the
+0.65. The chains are stitched after it. ``flow/place_repair.tcl`` first
+builds the ``scan_en`` buffer tree: it lifts the case analysis that holds
+``scan_en`` at 0, runs ``repair_design`` so that the 8,779 SE pins get their
+buffers with the placed design, restores the constant and prints the tree's
+size (340 buffers in a trial on r17's placement). It then repairs setup, and detailed placement then legalizes the
 result. ``flow/place_report.tcl`` writes ``placed_timing.txt``: worst setup
 and hold slack with ideal clocks, cell count and area, utilization, the SLVT
 share, and the path families within 50 ps of failing, each with its start and end
@@ -287,9 +303,13 @@ Clock tree
 ----------
 
 The tree is built by ORFS's ``clock_tree_synthesis`` from BUFx12 (LVT) only,
-with the tree builder's sink clustering. Clock nets get no non-default rule
-(``-apply_ndr none``), because repair after the tree can stop on such nets
-(ODB-0445). The platform estimates clock wires at 51 ohm/um, while M5, where
+with the tree builder's sink clustering. The tree builder applies no
+non-default rule (``-apply_ndr none``), because repair after the tree stopped
+on such nets (ODB-0445). Once every repair of the tree step is done,
+``flow/clock_ndr.tcl`` puts a rule of its own (``vrob_clock_trunk``, double
+spacing on every layer) on the trunk, that is every clock net that drives no
+register or macro clock pin, clock gates included. The leaf nets keep the default rule,
+since they are short and many. ``VROB_CLOCK_NDR=0`` leaves the rule out. The platform estimates clock wires at 51 ohm/um, while M5, where
 the tree is routed, has 19 ohm/um, so ``flow/cts_setup.tcl`` sets ``set_wire_rc
 -clock -layer M5`` before the tree is built. The tree builder puts the clock
 gates (``ICGx1``) on a tree of their own, builds one below each gate, and
@@ -302,9 +322,13 @@ Each register file has two clock pins (``rclk``, ``wclk``) of 25 fF each. The
 tree builder would put them on a macro tree of their own, clocked apart from
 the flops, so ``cts_setup.tcl`` disconnects them before the tree is built.
 ``flow/cts_repair.tcl`` then finds the nearest ungated leaf buffer of the
-register tree for each macro and adds a BUFx12 (``clkbuf_macro_NAME``) beside
-the macro's pins, driven from that leaf buffer's input net. The macro is thus
-one more leaf at the same depth as the flops beside it. A macro hung directly
+register tree for each macro and adds one BUFx12 for each clock pin
+(``clkbuf_macro_NAME_wclk`` and ``_rclk``) in the channel below the macro's
+pins, driven from that leaf buffer's input net. The macro is thus one more leaf
+at the same depth as the flops beside it. The two buffers of a macro stand 8 um
+apart, and the macros that face each other across a channel have theirs at
+staggered heights, because in r17 a single buffer for both pins, side by side
+with its neighbour across the channel, made the worst IR drop on both rails. A macro hung directly
 on a leaf net would load it like two leaves of flops and arrive about 30 ps
 late.
 
@@ -317,15 +341,18 @@ and ``cts_repair.tcl`` does it instead, in this order:
 #. It hangs the macros on the tree and legalizes their buffers.
 #. It sets ``::clock_tree_built`` and sources ``flow/vrob_func.sdc`` again, so
    that the port delays count from the mean clock arrival of the built tree.
+#. It restitches the scan chains along the tree (see *Scan*).
 #. It repairs setup and hold at both corners (``CORNERS = slow fast``) with
    ``repair_timing``.
-#. It lifts the case analysis on ``scan_en`` and makes its paths false, runs
-   ``repair_design`` and a second hold repair, and then restores both. With
-   ``scan_en`` held at 0 its net is a constant, which no repair touches, so
-   this is where the 8,780 SE pins get their buffer tree. The second hold
-   repair covers paths that only shift mode enables (it found none in r13).
-#. It legalizes the design and writes ``cts_timing.txt`` to the reports
-   folder, with worst and total slack at each corner after every step.
+#. It lifts the case analysis on ``scan_en``, times it as an input at the mean
+   clock arrival with no delay, and runs a second hold repair, which covers
+   the shift paths of the gated registers and the ``scan_en`` tree. The setup
+   of ``scan_en`` is false meanwhile, because the tester drives it at the
+   10 ns shift period, where shift mode times it. The constant is then
+   restored.
+#. It legalizes the design, puts the trunk rule on the tree, and writes
+   ``cts_timing.txt`` to the reports folder, with worst and total slack at
+   each corner after every step.
 
 The hold margin (``HOLD_SLACK_MARGIN``) is 5 ps. Most scan hops, from QN to
 the next SI over a few um, have 0 to 20 ps of hold slack at the fast corner,
@@ -491,8 +518,11 @@ session for each mode and fails on any of these:
 * a supply pin of any instance that is not on its supply net, or a net that
   ``check_power_grid`` finds disconnected.
 
-In shift mode ``check_setup`` is left out, because with ``scan_en`` at 1 the
-clock gates' SE is held high and OpenSTA passes no edge through them. The grid
+Shift mode gets the same ``check_setup`` test, and both modes also count the
+scan flops whose SI pin has a finite setup and hold slack, which must be all
+8,640 (``flow/timed_flops.tcl``). With the earlier shift constraints, which held
+``scan_en`` at 1, this check failed on r17's placement: ``check_setup`` found
+5,578 unconstrained endpoints and only 2,756 scan flops were timed. The grid
 check runs with ``-floorplanning``, since the cells of a global placement are
 not yet on the rails; the supply pins are checked one by one instead.
 
@@ -533,7 +563,6 @@ on any of these:
   clock;
 * a line of OpenSTA's slew report that it cannot read.
 
-In shift mode the clock gates' SE is held at 1, and OpenSTA passes no rising
-edge through them, so the registers behind the gates (5,513 of them) carry no
-latency there. The script prints their number and takes the skew of the other
-registers. Their slews are measured all the same.
+A sink that a mode does not clock fails the check in either mode, and the
+script prints for each mode how many of the 8,640 scan flops are timed, which
+must be all of them.

@@ -290,6 +290,14 @@ sets the size of its vias. The macro row gets its own grid (M5 at 2 um pitch or
 less over the macros' M4 pins), because it draws far more power per area than
 the logic.
 
+The design aims at 1.6% per rail at the power-virus power, two thirds of the
+limit, to leave margin for the estimated macro power. A hot spot is a 10 x 10
+um window of the drop map whose worst node drops at least 1.2% of VDD and at
+least 0.15% of VDD more than the mean worst drop of its eight neighbouring
+windows. A hot spot is cleared at its cause, by spreading the drivers that
+make it or by adding straps and vias where the grid is thin, never by a wider
+limit.
+
 Sizing
 ------
 

@@ -68,8 +68,8 @@ export POST_RESIZE_TCL = $(VROB_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(VROB_FLOW)/place_report.tcl
 
 # Clock tree
-# A tree of BUFx12 only. Clock nets get no non-default rule, because repair after the tree can
-# stop on such nets (ODB-0445).
+# A tree of BUFx12 only. The tree builder applies no non-default rule, because repair after the tree
+# stopped on such nets (ODB-0445); cts_repair.tcl puts double spacing on the trunk once it has repaired.
 export PRE_CTS_TCL = $(VROB_FLOW)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
