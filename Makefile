@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 NUM_CORES ?= 8
 
-.PHONY: all test bench early signoff macro-libs check-bumps ir-map clean
+.PHONY: all test bench early signoff reports macro-libs check-bumps ir-map clean
 
 all: test
 
@@ -35,20 +35,35 @@ ir-map:
 bench: macro-libs
 	signoff run signoff/vrob.toml --only lock,design,bench --out build/signoff/bench
 
-# Rebuild from a clean checkout to GDS, then run the sign-off and the project's own checks
+# Rebuild from a clean checkout to GDS, write the hand-off views, run the sign-off and the project's own checks
+# The views are written ahead of the sign-off, which holds the committed ones to them.
 signoff:
 	$(MAKE) flow-clean
 	$(MAKE) finish NUM_CORES=$(NUM_CORES)
 	$(MAKE) eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) macro-libs
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/vrob.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) ir-map || status=1; \
 	$(MAKE) check-bumps || status=1; \
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb CHECK_FINAL=1 || status=1; \
 	$(MAKE) check-clock-tree CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) timing-report || status=1; \
 	$(MAKE) scan-shift-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) scan-capture-sim SCAN_DESIGN=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) fourstate-sim || status=1; \
+	$(MAKE) reports || status=1; \
+	exit $$status
+
+# Write the reports of the final database: hold buffers by class, power by group and unit, the north band and the
+# IR hot spots, from the sign-off's activity and drop maps
+reports:
+	status=0; \
+	$(MAKE) hold-classes HOLD_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) power-report POWER_ODB=$(ECO_RESULTS)/6_final.odb POWER_SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) north-band || status=1; \
+	$(MAKE) ir-hotspots || status=1; \
 	exit $$status
 
 clean:

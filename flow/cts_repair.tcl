@@ -163,11 +163,13 @@ if {$::env(VROB_CLOCK_NDR)} {
 # Count the tree
 set buffers 0
 set holds 0
+# Repair names a buffer inside a unit with the unit's prefix (alloc/hold6366), so the leaf name is matched.
 foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
+    set leaf [lindex [split [$inst getName] /] end]
+    if {[string match clkbuf* $leaf]} {
         incr buffers
     }
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^hold\d+$} $leaf]} {
         incr holds
     }
 }

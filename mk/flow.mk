@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_ENV = TMPDIR=/tmp VROB_HOME=$(CURDIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS)
 
-.PHONY: eco synth synth-stat floorplan place cts route finish gds check-clock-tree flow-route-image flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
+.PHONY: timing-report eco synth synth-stat floorplan place cts route finish gds check-clock-tree flow-route-image flow-step flow-ci flow-checks flow-placed-odb check-floorplan flow-early flow-image flow-clean
 
 # Stages
 synth:
@@ -113,3 +113,20 @@ flow-route-image:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Report setup, hold, timed scan flops and the worst paths of the final database, each corner and mode in a session
+# of its own; only the typical corner, which the sign-off leaves out, is judged
+TIMING_ODB ?= $(FINAL_RESULTS)/6_final.odb
+TIMING_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+TIMING_OUT ?= build/timing
+timing-report:
+	@mkdir -p $(TIMING_OUT)
+	@status=0; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	  $(FLOW_ENV) TIMING_ODB=$(TIMING_ODB) TIMING_SPEF=$(TIMING_SPEF) TIMING_MODE=$$mode TIMING_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit -threads 2 scripts/timing_report.tcl > $(TIMING_OUT)/$${mode}_$$corner.txt 2>&1 \
+	    || { status=1; echo "timing: $$mode $$corner stopped or failed"; }; \
+	  grep '^timing:' $(TIMING_OUT)/$${mode}_$$corner.txt; \
+	  ! grep -q '^\[ERROR' $(TIMING_OUT)/$${mode}_$$corner.txt || { status=1; echo "timing: OpenROAD errors in $${mode}_$$corner.txt"; }; \
+	done; done; \
+	exit $$status

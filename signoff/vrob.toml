@@ -76,3 +76,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after synthesis; the RTL ties scan_out low"
+
+# Hand-off views, written by make views from the final database; the netlist, GDS and SPEF are built but not committed
+[[rebuilt]]
+committed = "views/vrob.lef"
+built = "build/views/vrob.lef"
+
+[[rebuilt]]
+committed = "views/vrob_*.lib"
+built = "build/views/vrob_*.lib"
+
+[[rebuilt]]
+committed = "views/vrob_*.sdc"
+built = "build/views/vrob_*.sdc"
+
+[[rebuilt]]
+committed = "views/vrob_*.txt"
+built = "build/views/vrob_*.txt"
