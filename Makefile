@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-NUM_CORES ?= 8
+# The flow repeats exactly at a fixed thread count, and the committed views were built at this one
+NUM_CORES ?= 6
 
 .PHONY: all test bench early signoff reports macro-libs check-bumps ir-map clean
 

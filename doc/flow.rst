@@ -309,7 +309,11 @@ on such nets (ODB-0445). Once every repair of the tree step is done,
 ``flow/clock_ndr.tcl`` puts a rule of its own (``vrob_clock_trunk``, double
 spacing on every layer) on the trunk, that is every clock net that drives no
 register or macro clock pin, clock gates included. The leaf nets keep the default rule,
-since they are short and many. ``VROB_CLOCK_NDR=0`` leaves the rule out. The platform estimates clock wires at 51 ohm/um, while M5, where
+since they are short and many. The rule is off by default (``VROB_CLOCK_NDR=1``
+turns it on). With it, detailed routing took 16.5 min to reach 40% of its first
+pass against 6 min without, at 13.7 GB against 7.1 GB, and the run was stopped
+(run r18's record). The trunk is therefore routed at default spacing, which is
+a known weakness. The platform estimates clock wires at 51 ohm/um, while M5, where
 the tree is routed, has 19 ohm/um, so ``flow/cts_setup.tcl`` sets ``set_wire_rc
 -clock -layer M5`` before the tree is built. The tree builder puts the clock
 gates (``ICGx1``) on a tree of their own, builds one below each gate, and

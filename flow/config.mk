@@ -69,12 +69,14 @@ export POST_DETAIL_PLACE_TCL = $(VROB_FLOW)/place_report.tcl
 
 # Clock tree
 # A tree of BUFx12 only. The tree builder applies no non-default rule, because repair after the tree
-# stopped on such nets (ODB-0445); cts_repair.tcl puts double spacing on the trunk once it has repaired.
+# stopped on such nets (ODB-0445); cts_repair.tcl can put double spacing on the trunk once it has repaired.
 export PRE_CTS_TCL = $(VROB_FLOW)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VROB_FLOW)/cts_repair.tcl
-export VROB_CLOCK_NDR ?= 1
+# The trunk rule (flow/clock_ndr.tcl) is off: with double spacing on the 557 trunk nets, detailed routing took
+# 16.5 min to reach 40% of its first pass against 6 min without, at 13.7 GB against 7.1 GB.
+export VROB_CLOCK_NDR ?= 0
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
 export HOLD_SLACK_MARGIN = 5
