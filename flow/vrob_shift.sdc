@@ -37,10 +37,10 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # Scan enable from the tester
 # scan_en is timed as a tester input, not held at 1: a constant 1 on a clock gate's SE stops its clock in the timer and
 # would leave the gated flops untimed. Its paths then cover the capture cycle at the shift period as well.
+# Its budget counts from core_clk alone, which also times the 84 ring-domain SE pins, because both clocks are related
+# in this mode. A second budget on ring_clk, whose tree is about 185 ps shorter, read -165 ps of hold at core flops.
 set_input_delay {*}$outside -max 3000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
 
 # Tester budget on the ring clock, which also shifts chain 7
 set outside [at_mean_arrival ring_clk]
