@@ -58,6 +58,21 @@ to = ["ring_reset_sync.first"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized on ring_clk and used synchronously"
 
+# The same reset pins in shift mode, where scan_en is a tester input and the capture cycle reaches the D pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_sync.first"]
+modes = ["shift"]
+reason = "asynchronous reset pin into its core_clk synchronizer; the tester holds it stable through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.first"]
+modes = ["shift"]
+reason = "asynchronous reset pin into its ring_clk synchronizer; the tester holds it stable through shift and capture"
+
 # Held request fields, read by the core half only after the request level is synchronized
 [[crossing]]
 scheme = "qualified"
