@@ -30,6 +30,7 @@ run                         date        commit                      stage reache
 `r15-ir-sources`_           2026-12-24  ed4f036 + uncommitted       IR on r14      \-        \-         \-        \-        \-   \-         \-         \-
 `r16-clean-signoff`_        2026-12-24  96344ff                     6 (GDS)        +13.8     0          +1.9      0         0    7,822      60,199     54.6%
 `r17-signoff`_              2026-12-24  e84dfe4                     6 + ECO (GDS)  +13.8     0          +4.3      0         0    7,823      60,208     54.6%
+`r18-closure`_              2026-12-24  6b84930                     6 + ECO (GDS)  +23.0     0          +4.0      0         0    7,479      55,443     52.3%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -50,10 +51,15 @@ run                         date        commit                      stage reache
 .. _r15-ir-sources: r15-ir-sources.rst
 .. _r16-clean-signoff: r16-clean-signoff.rst
 .. _r17-signoff: r17-signoff.rst
+.. _r18-closure: r18-closure.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
-routed design of r17 is shown in ``vrob_routed.png``, with the signal wires on
+routed design of r18 is shown in ``vrob_routed.png``, with the signal wires on
 M2 to M7 and the supply nets hidden, and its static IR map at the power virus
 in ``vrob_ir.png``. ``r15-ir-map-r14.png`` is the map of the r15 experiment.
-``signoff.csv`` holds the figures that r17 recorded.
+The utilization of r18 is the floorplan check's; earlier rows from r16 on give
+the sign-off's figure with taps. ``r18/`` holds the report excerpts of r18:
+hold buffers by class (and of r17's flow), power by group and unit, the north
+band, the IR hot spots, the timing summary and the worst paths.
+``signoff.csv`` holds the figures of the last recorded run.
