@@ -458,8 +458,10 @@ most of it in detailed route, which checks the whole design again and needed
 Running the flow
 ----------------
 
-Run the targets from the project's root. They use 8 threads (``FLOW_CORES``)
-and write under ``build/flow``.
+Run the targets from the project's root. They use ``NUM_CORES`` threads (6 by
+default in ``make signoff``, the count at which the committed views were
+built, since the flow repeats exactly only at a fixed count) and write under
+``build/flow``.
 
 =========================  ==========================================================  ====================
 target                     what it does                                                time (r05, r06, r14)
@@ -479,10 +481,18 @@ target                     what it does                                         
 ``make eco``               the routed ECO, then its final report and GDS               15 min
 ``make check-clock-tree``  skew, insertion and slew of the clock trees, both modes     3 min
 ``make flow-route-image``  the layout picture ``runs/vrob_routed.png``                 under 1 min
-``make flow-step``         one ORFS step, named by ``STEP``
-``make flow-clean``        removes the flow's build folders
-``make macro-libs``        the macros' Liberty without placeholder power, for sign-off
+``make flow-step``         one ORFS step, named by ``STEP``                            \-
+``make flow-clean``        removes the flow's build folders                            \-
+``make macro-libs``        the macros' Liberty without placeholder power                \-
 ``make check-bumps``       the sign-off's IR sources against the built grid
+``make views``             hand-off views of the final database into ``build/views``    8 min
+``make timing-report``     setup, hold, timed scan flops and worst paths, each mode    12 min
+                           and corner in a session of its own
+``make scan-capture-sim``  load, one capture and unload of every chain, 4 patterns     7 to 10 min
+``make reports``           hold buffers by class, power by group and unit, the north   5 min
+                           band and the IR hot spots of the final database
+``make ir-placed``         the sign-off's IR check on the placed database (stops:      4 min
+                           the sign-off needs routed parasitics for power)
 =========================  ==========================================================  ====================
 
 The times are at 8 threads, those of the later stages from r14. Most of the
@@ -514,7 +524,7 @@ session for each mode and fails on any of these:
 
 * a warning or error from OpenSTA while the SDC is read and the design is
   timed, which includes a name that matches nothing;
-* in functional mode, any warning that ``check_setup`` reports (unconstrained
+* in either mode, any warning that ``check_setup`` reports (unconstrained
   endpoints, unclocked registers, missing port delays, loops) or any
   unconstrained endpoint in the timing paths;
 * a macro that is unplaced, outside the core or die, off the manufacturing

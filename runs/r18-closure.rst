@@ -1,5 +1,5 @@
 r18-closure: shift timing on every flop, hold at its cause, the trunk rule
-=========================================================================
+==========================================================================
 
 Run r18 is the first full build of the flow changes that time scan shift on
 every flop and cut the hold buffers at their cause. A clean clone of commit

@@ -1,0 +1,230 @@
+VROB power and IR drop
+======================
+
+The VROB draws its power from a grid that runs from the rails on M1 and M2 up
+to a mesh on M8 and M9, fed by eight bumps over the block. The densest
+switching lies in two places: the macro row along the south edge, which draws
+43% of the power on 11% of the core, and the coalescer and head window under
+the lane pins of the north edge.
+
+Power at the power virus
+------------------------
+
+The power virus is the bench run ``+test=workload``. Every lane reports in
+every cycle to one even and one odd entry with changing data, dispatch and
+release run at full rate, and every macro is read in every cycle. The
+sign-off simulates it on the final netlist at 1.111 ns, takes the activity of
+at least 95% of the pins (clock pins included) from that simulation, and
+computes power at the typical corner (0.7 V, 25 C) with the extracted
+parasitics.
+
+===================  ======  =================  ==================
+group                cells   run r17, sign-off  run r18, final (mW)
+===================  ======  =================  ==================
+clock network        2,208   4.86 mW            4.96
+registers            8,640   not recorded       5.25
+combinational logic  44,595  not recorded       6.14
+macros               8       12.87 mW           12.80
+total                55,451  29.15 mW           29.16
+===================  ======  =================  ==================
+
+The figures of run r18 come from ``make power-report`` on the ECO's final
+database with its SPEF and the sign-off's activity, which covers every pin.
+Its total lies 0.3% below the sign-off's 29.24 mW for the same run, which
+reads the parasitics of its own extraction. At 0.7 V the virus draws about
+42 mA a rail. The record of run r17 does not split registers from logic.
+
+The units draw as follows in run r18 (``runs/r18/power.txt``), in mW. Each
+cell counts in the unit whose instance name it begins with. Clock buffers,
+hold buffers and the buffers added by repair have rows of their own, and the
+macros' 12.8 mW count in the memories.
+
+=======================  ======  =====  =========  =====  ======
+unit                     cells   clock  registers  logic  total
+=======================  ======  =====  =========  =====  ======
+allocator                14,489  0.165  2.374      0.362  2.901
+head window and refill   15,866  0.007  0.828      1.819  2.655
+release                  6,395          0.193      1.142  1.336
+lane buffers             3,107          1.146      0.184  1.330
+coalescer                5,069   0.002  0.239      0.371  0.612
+commit                   1,564          0.124      0.179  0.303
+ring port                1,310          0.218      0.048  0.266
+precise, order, reset    528            0.130      0.013  0.143
+memories and wrappers    792                       0.191  12.991
+top-level logic          256                       0.642  0.642
+clock tree               2,054   4.786                    4.786
+hold buffers             2,494                     0.411  0.411
+repair and port buffers  1,527                     0.782  0.782
+total                    55,451  4.961  5.254      6.144  29.159
+=======================  ======  =====  =========  =====  ======
+
+In run r18 the macros thus draw 43% of the power on 11% of the core area,
+about 6.2 W/mm2, against about 1.0 W/mm2 for the standard cells on the rest.
+
+Estimates
+---------
+
+The register files have no characterized power. The platform's Liberty for
+``fakeregfile_64x64`` and ``fakeregfile_128x64`` carries placeholder figures
+(about 4.9 mW of clock-pin energy and 0.13 mW of leakage a macro), which put
+the macro row at 52.7 mW in run r13. ``make macro-libs`` writes a copy of each
+Liberty without its ``internal_power`` groups and its cell leakage
+(``scripts/macro_liberty.py``), and the sign-off reads these copies. Each
+macro is then charged the specification's full-rate estimate from
+``power.macro_mw``, 1.2 mW for each of the four 64x64 and 2.0 mW for each of
+the four 128x64 macros, 12.8 mW in all, whatever the activity. The
+fault-record macro is read but never written in the power virus, so its
+estimate is on the high side.
+
+The activity has no glitches, because the sign-off does not count them. The
+logic's power is low by the glitch share, which was not measured. Power and IR
+drop are therefore estimates, and the sign-off notes both.
+
+Bumps and grid
+--------------
+
+Eight bumps of 20 um at a 50 um pitch lie over the block, ``VDD`` and ``VSS``
+in a checkerboard, centred on the die:
+
+==========  ==========  ==========  ===========  ===========
+row         x = 22.551  x = 72.551  x = 122.551  x = 172.551
+==========  ==========  ==========  ===========  ===========
+y = 74.95   VSS         VDD         VSS          VDD
+y = 24.95   VDD         VSS         VDD          VSS
+==========  ==========  ==========  ===========  ===========
+
+Each bump feeds the two M9 straps of its net that pass under its pad, at
+points 2 um apart along each strap, 20 points a bump and 80 a rail.
+``flow/bumps.tcl`` derives the points from the die box, and ``make
+check-bumps`` compares them with the ``[power]`` table of
+``signoff/vrob.toml``. ``flow/pdn.tcl`` builds the grid (widths and pitches
+in um):
+
+======  =====  ==========  ==========  ==========================================
+layer   width  pitch       direction   where
+======  =====  ==========  ==========  ==========================================
+M1, M2  0.018  0.54        rails       every row of standard cells
+M5      0.12   5.4         vertical    whole core
+M5      0.12   1.92        vertical    over each macro, on its M4 rails
+M6      0.288  5.4         horizontal  whole core
+M7      0.544  pair pitch  vertical    two pairs in the column of each macro pair
+M8      1.6    10.0 a net  horizontal  whole core
+M9      1.6    10.0 a net  vertical    whole core, block pins
+======  =====  ==========  ==========  ==========================================
+
+The grid differs over the macros and in the channels between them:
+
+- Over each macro, M5 stands at 1.92 um on the macro's M4 supply rails, with
+  vias from M4 to M6.
+- M7 stands only in the columns of the four macro pairs, two ``VDD`` and
+  ``VSS`` pairs in each, 2 and 9 um from the pair's west edge and repeated at
+  the pair pitch. They run the whole height of the core.
+- The channels between the pairs, and the columns above them, have no M7,
+  because the buses between the logic and the macros run down them.
+
+The north band (y from 67.77 to 97.74 um, under the north pins) has the core
+grid alone, and no strap was added there. In the global routes of run r18 the
+straps and the signals take these shares of the band's tracks:
+
+=====  ===========  ==========
+layer  straps take  signal use
+=====  ===========  ==========
+M2     14.1%        28.8%
+M5     6.5%         3.5%
+M6     13.8%        5.0%
+M7     4.9%         0.0%
+=====  ===========  ==========
+
+Signal use is the route guides' demand over the tracks that the straps leave
+free. M8 and M9 carry no signal, and their straps take a third of their
+tracks. The V6 cuts are spaced 78 nm apart and the V8 cuts 114 nm apart, because
+the stock via arrays break the deck's spacing there.
+
+Changes for IR drop
+~~~~~~~~~~~~~~~~~~~
+
+Run r13 failed at 4.55% on ``VDD`` and 3.76% on ``VSS`` against 2.4%, with
+the placeholder macro power and four feed points a bump. Run r15 took the
+placeholder power out and fed each bump along its straps, which gave 1.50%
+and 1.57% on the same layout. In run r17 the worst node of ``VSS`` was the
+clock buffer of ``bank[0].done_bank``, and that of ``VDD`` a hold buffer
+beside the same macro. Each macro then had one BUFx12 for both clock pins,
+side by side with the buffer of the macro that faces it across the channel.
+From run r18 on, each macro clock pin has a BUFx12 of its own,
+and the buffers of two macros that face each other stand at staggered heights
+(the ``wclk`` buffers 2 and 6 um, the ``rclk`` buffers 10 and 14 um below the
+macro's ``wclk`` pin). No strap or via was added for IR drop.
+
+Static drop
+-----------
+
+The analysis is static, so the drop is linear in the current. The drop at
+1.25 times the power-virus power is 1.25 times the drop at the virus, and the
+requirement of 3% at 1.25 times the virus is the sign-off's limit of 2.4% at
+the virus. The millivolts are taken from the percentages at 0.7 V.
+
+======  ==============  ===============  ========================================
+rail    at the virus    at 1.25 times    worst node (run r18)
+======  ==============  ===============  ========================================
+VDD     1.59%, 11.1 mV  1.98%, 13.9 mV   ``_535_`` beside ``bank[0].done_bank``
+VSS     1.71%, 12.0 mV  2.14%, 15.0 mV   ``clkbuf_leaf_1_core_clk_regs`` beside
+                                         ``payload_low``
+limit   2.4%, 16.8 mV   3%, 21.0 mV
+======  ==============  ===============  ========================================
+
+In run r17 the worst nodes were 1.71% and 1.89%, at a hold buffer and at the
+single clock buffer of ``bank[0].done_bank``, which stood side by side with
+that of the macro facing it across the channel. One buffer for each macro
+clock pin, spread along the channel, took 0.12 and 0.18 points off. VDD now
+meets the aim of 1.6% and VSS misses it by 0.11 points. The drop is counted
+from the M9 feed points, so the drop of the bumps and the package above them
+is not included.
+
+Hot spots
+---------
+
+The specification defines a hot spot as a 10 x 10 um window of the map whose
+worst node drops at least 1.2% and 0.15 points more than the mean of its eight
+neighbours. ``make ir-hotspots`` lists them with their cells and the likely
+cause. Run r18 has 9 on VDD and 13 on VSS, all in the macro row between
+y = 10 and 40 um (``runs/r18/ir_hotspots.txt``):
+
+======  ==================  ======  ============================================
+rail    window (um)         drop    cells and likely cause
+======  ==================  ======  ============================================
+VSS     10-20, 10-20        1.71%   two leaf clock buffers beside
+                                    ``payload_low``, 49 um from a VSS feed point
+VSS     30-40, 10-20        1.65%   ``payload_high`` and a leaf clock buffer,
+                                    0.5 mW, 3.3 times the mean window
+VSS     10-20, 20-30        1.65%   ``clkbuf_macro_payload_low_rclk``, 41 um
+                                    from a VSS feed point
+VDD     110-120, 20-30      1.59%   ``bank[0].done_bank`` read logic, no M3 or M4
+                                    under the channel
+VDD     100-110, 20-30      1.58%   ``clkbuf_macro_bank_0_done_bank_wclk`` and a
+                                    fanout-92 buffer
+======  ==================  ======  ============================================
+
+No strap or via has been added, so the hot spots stand. The first-order
+ranking of the script puts an M8 and M9 path toward the nearest VSS bump at
+the south-west corner first, then more vias from M5 to M8 in the channels,
+where M7 runs only over the macro columns.
+
+Maps
+----
+
+``make ir-map`` draws the sign-off's node voltages of both rails, ``VDD`` on
+the left and ``VSS`` on the right, blue for no drop and red for 2.4% at the
+virus, with the feed points in white. The macros have no nodes in the
+sign-off's grid model and show grey. ``make ir-placed`` runs the sign-off's IR
+check on the placed database and would draw the same map of it, but the
+sign-off stops there with "extraction found no routed net", since its power
+needs routed parasitics.
+
+=============================  =============================================
+map                            layout
+=============================  =============================================
+``runs/vrob_ir.png``           routed design of run r18, at the power virus
+``runs/r15-ir-map-r14.png``    routed design of run r14, old outline
+=============================  =============================================
+
+No map of a placed design exists.

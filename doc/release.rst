@@ -1,0 +1,82 @@
+VROB release 1.0
+================
+
+Release 1.0 of the VROB, the element-group reorder and commit unit of one
+vector core, is the design of run r19, built from the commit that records
+run r19. It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
+(1.111 ns) with eight register-file macros, full scan and a ring control port
+on its own clock. *VROB integration* tells you how to place, clock, reset,
+test and supply it.
+
+Contents
+--------
+
+===========================  ==================================================
+item                         where
+===========================  ==================================================
+abstract                     ``views/vrob.lef``
+timing models                ``views/vrob_slow.lib``, ``vrob_typical.lib``,
+                             ``vrob_fast.lib``
+netlist                      ``views/vrob.v``
+constraints                  ``views/vrob_func.sdc``, ``vrob_shift.sdc``
+pin order                    ``views/vrob_pins.txt``
+scan chains                  ``views/vrob_scan_chains.txt``
+clock latency                ``views/vrob_clocks.txt``
+GDS and SPEF                 ``vrob.gds`` and ``vrob.spef``, written by
+                             ``make views`` and not committed
+IR map with its activity     ``runs/vrob_ir.png``, at the bench run
+                             ``+test=workload``
+grid changes                 *VROB power and IR drop*, Changes for IR drop
+documents                    ``doc/``: specification, interface,
+                             micro-architecture, testbench, protocol models,
+                             physical flow, design review, integration, power
+                             and IR drop, this note
+run record                   ``runs/``: the run table, a record of each run
+                             that decided something, ``signoff.csv``
+sign-off configuration       ``signoff/vrob.toml``, its limits
+                             ``signoff/vrob.limits.toml`` and the pending list
+                             ``signoff/pending``
+===========================  ==================================================
+
+Rebuilding
+----------
+
+Run these from the root of a clean checkout of the release commit:
+
+.. code-block:: sh
+
+   make signoff                                 # flow to GDS, ECO, sign-off, own checks
+   make views                                   # hand-off views from the ECO's database
+   signoff run signoff/vrob.toml --release      # the release bars, nothing may be open
+
+``make signoff`` took about 90 minutes at 8 threads in run r17. It writes the
+views as well, and it fails when the sign-off fails or a project check fails.
+Only ``SIGNOFF PASS`` is sign-off, and the release run admits no open item.
+Its verdict and figures are in the record of run r19.
+
+Closed and open
+---------------
+
+Closed: the specification and interface, the design review, the two Murphi
+models, the RTL (frozen with the outline), the testbench with its reference
+model, mutants and coverage in CI, the constraints of both modes, the flow to
+GDS with the routed ECO, the IR map, the hand-off views and the integration
+and power notes.
+
+Open: ``signoff/pending`` holds no row. Whatever run r19 leaves open is listed
+in its record.
+
+Known weaknesses
+----------------
+
+- The register files have typical timing only (derated by 10%), no layout and
+  no characterized power, so macro paths, power and IR drop are estimates.
+- The activity for power has no glitches, and the drop is analysed statically
+  only.
+- The DRC deck runs on 40 of the die's 200 windows, as the sign-off samples
+  them.
+- Two mutants survive (*VROB testbench*), and the Murphi models are cut down
+  (*VROB protocol models*).
+- The scan simulations use zero-delay cells.
+- The clock tree's trunk rule (``VROB_CLOCK_NDR``) had no complete run
+  before run r19, since run r18 was built with it off.
