@@ -17,7 +17,8 @@ item                         where
 abstract                     ``views/vrob.lef``
 timing models                ``views/vrob_slow.lib``, ``vrob_typical.lib``,
                              ``vrob_fast.lib``
-netlist                      ``views/vrob.v``
+netlist                      ``vrob.v``, written by ``make views`` and not
+                             committed
 constraints                  ``views/vrob_func.sdc``, ``vrob_shift.sdc``
 pin order                    ``views/vrob_pins.txt``
 scan chains                  ``views/vrob_scan_chains.txt``
@@ -49,8 +50,8 @@ Run these from the root of a clean checkout of the release commit:
    make views                                   # hand-off views from the ECO's database
    signoff run signoff/vrob.toml --release      # the release bars, nothing may be open
 
-``make signoff`` took about 90 minutes at 8 threads in run r17. It writes the
-views as well, and it fails when the sign-off fails or a project check fails.
+``make signoff`` runs at 6 threads, the count at which the committed views
+were built, and takes about 2.5 hours. It writes the views as well, and it fails when the sign-off fails or a project check fails.
 Only ``SIGNOFF PASS`` is sign-off, and the release run admits no open item.
 Its verdict and figures are in the record of run r19.
 
@@ -60,8 +61,9 @@ Closed and open
 Closed: the specification and interface, the design review, the two Murphi
 models, the RTL (frozen with the outline), the testbench with its reference
 model, mutants and coverage in CI, the constraints of both modes, the flow to
-GDS with the routed ECO, the IR map, the hand-off views and the integration
-and power notes.
+GDS with the routed ECO, shift timing on all 8,640 scan flops, the IR map and
+hot spots, the hand-off views, the scan capture simulation, and the
+integration and power notes.
 
 Open: ``signoff/pending`` holds no row. Whatever run r19 leaves open is listed
 in its record.
@@ -77,6 +79,14 @@ Known weaknesses
   them.
 - Two mutants survive (*VROB testbench*), and the Murphi models are cut down
   (*VROB protocol models*).
-- The scan simulations use zero-delay cells.
-- The clock tree's trunk rule (``VROB_CLOCK_NDR``) had no complete run
-  before run r19, since run r18 was built with it off.
+- The scan simulations use zero-delay cells, and the capture run pulses both
+  clocks together.
+- The clock trunk is routed at default spacing. A double-spacing rule
+  (``VROB_CLOCK_NDR=1``) slowed detailed routing 2.7 times and is off.
+- The VSS drop (1.71%) is above the aim of 1.6%, with 13 hot spots in the
+  macro row. No strap or via was added for them.
+- No IR map of the placed design exists, because the sign-off's IR check
+  needs routed parasitics.
+- About 1,450 hold buffers serve input ports, whose minimum input delay of 0
+  counts from the mean clock arrival.
+- The LEF abstract blocks every layer over the whole block.

@@ -163,10 +163,11 @@ if {$::env(VROB_CLOCK_NDR)} {
 # Count the tree
 set buffers 0
 set holds 0
-# Repair names a buffer inside a unit with the unit's prefix (alloc/hold6366), so the leaf name is matched.
+# Repair names a hold buffer inside a unit with the unit's prefix (alloc/hold6366), so its leaf name is matched. A
+# clock buffer's name can hold a slash copied from its net, so the whole name is matched there.
 foreach inst [$block getInsts] {
     set leaf [lindex [split [$inst getName] /] end]
-    if {[string match clkbuf* $leaf]} {
+    if {[string match clkbuf* [$inst getName]]} {
         incr buffers
     }
     if {[regexp {^hold\d+$} $leaf]} {
