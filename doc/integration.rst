@@ -69,7 +69,7 @@ clock          corner  insertion (ps)  mean (ps)  skew (ps)
 The macro clock pins arrive 261.1 to 290.1 ps at SS, later than the registers
 on average by 16.8 ps, since each hangs on a buffer of its own below a leaf.
 Every figure lies midway between the early and late arrival with 5% OCV. The
-sign-off put the clock latency of the same run at 253.1 ps.
+sign-off put the mean clock latency of the same run at 253.9 ps at SS.
 ``views/vrob_clocks.txt`` gives the figures of the layout that the views come
 from, at the three corners, with registers and macros apart. The mean is the
 reference of the port budgets below. Give the clock at the
@@ -89,8 +89,8 @@ delay of 500 ps means the data reach the pin 500 ps after the edge at that
 register. Before the tree is built, ``at_mean_arrival`` gives ``-clock
 core_clk`` alone, which is the ideal clock.
 Every minimum delay is 0, so your data may change from that edge on, and not
-before it. The registers behind the ports lay within 13.9 ps of the mean in
-run r17 (the sign-off's port skew).
+before it. The registers behind the ports lay within 21.9 ps of the mean at
+SS in run r18 (the sign-off's port skew, at most 55.6 ps).
 
 ==================================  ==========  =========  ==========  ========
 ports                               clock       outside    inside      shift
@@ -260,5 +260,13 @@ Known weaknesses
   them. The other windows were not checked.
 - The scan simulations run with zero-delay cells, so scan timing rests on
   static timing alone.
-- The trunk rule of the clock tree has not been through a complete run. Run
-  r18 was built with it off.
+- The clock trunk is routed at default spacing, without a non-default rule,
+  because double spacing slowed detailed routing 2.7 times.
+- The VSS drop of 1.71% at the power virus is above the aim of 1.6%, though
+  within the 2.4% limit, with hot spots in the macro row.
+- The hand-off SDCs budget inputs with a minimum delay of 0 from the mean clock
+  arrival. About 1,450 hold buffers sit behind input ports for it, and a
+  source register with less clock-to-output delay than the block's hold
+  margin is not covered.
+- The LEF abstract blocks every layer over the whole block, so the top cannot
+  route over it, even on M8 and M9 between the block's own straps.
