@@ -264,9 +264,8 @@ Known weaknesses
   because double spacing slowed detailed routing 2.7 times.
 - The VSS drop of 1.71% at the power virus is above the aim of 1.6%, though
   within the 2.4% limit, with hot spots in the macro row.
-- The hand-off SDCs budget inputs with a minimum delay of 0 from the mean clock
-  arrival. About 1,450 hold buffers sit behind input ports for it, and a
-  source register with less clock-to-output delay than the block's hold
-  margin is not covered.
+- The port budgets give inputs a minimum delay of 0 from the mean clock
+  arrival, so about 1,450 hold buffers sit behind the input ports. A minimum
+  delay agreed with the driving registers would remove most of them.
 - The LEF abstract blocks every layer over the whole block, so the top cannot
   route over it, even on M8 and M9 between the block's own straps.
