@@ -2,8 +2,9 @@ VROB release 1.0
 ================
 
 Release 1.0 of the VROB, the element-group reorder and commit unit of one
-vector core, is the design of run r19, built from the commit that records
-run r19. It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
+vector core, is the database of run r18, signed off with ``signoff run
+signoff/vrob.toml --release`` from commit 541792d (``SIGNOFF PASS``, 30 checks
+passed, four not applicable). It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
 (1.111 ns) with eight register-file macros, full scan and a ring control port
 on its own clock. *VROB integration* tells you how to place, clock, reset,
 test and supply it.
@@ -53,7 +54,9 @@ Run these from the root of a clean checkout of the release commit:
 ``make signoff`` runs at 6 threads, the count at which the committed views
 were built, and takes about 2.5 hours. It writes the views as well, and it fails when the sign-off fails or a project check fails.
 Only ``SIGNOFF PASS`` is sign-off, and the release run admits no open item.
-Its verdict and figures are in the record of run r19.
+Its verdict and figures are in the record of run r18, which also says how
+that run was continued by hand from its global route and that the
+uninterrupted repeat (run r19) was stopped in detailed routing.
 
 Closed and open
 ---------------
@@ -65,8 +68,10 @@ GDS with the routed ECO, shift timing on all 8,640 scan flops, the IR map and
 hot spots, the hand-off views, the scan capture simulation, and the
 integration and power notes.
 
-Open: ``signoff/pending`` holds no row. Whatever run r19 leaves open is listed
-in its record.
+Open: ``signoff/pending`` holds no row. The VSS drop is above the aim of 1.6%,
+no IR map of the placed design exists, the clock trunk has no non-default
+rule, and no uninterrupted ``make signoff`` of the release commit has run to
+the end. The record of run r18 lists what was not run.
 
 Known weaknesses
 ----------------

@@ -31,6 +31,7 @@ run                         date        commit                      stage reache
 `r16-clean-signoff`_        2026-12-24  96344ff                     6 (GDS)        +13.8     0          +1.9      0         0    7,822      60,199     54.6%
 `r17-signoff`_              2026-12-24  e84dfe4                     6 + ECO (GDS)  +13.8     0          +4.3      0         0    7,823      60,208     54.6%
 `r18-closure`_              2026-12-24  6b84930                     6 + ECO (GDS)  +23.0     0          +4.0      0         0    7,479      55,443     52.3%
+r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped)  \-        \-         \-        0         \-   \-         \-         \-
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst

@@ -114,19 +114,19 @@ would remove most of them. The macro inputs and the gates in front of them
 (about 1,100 buffers) are the next class. Clocking each macro one tree level
 earlier was not tried in this run.
 
-========================  ==============  ==============
-figure                    r17             r18
-========================  ==============  ==============
-placed cells              60,208          55,443
-cell area                 7,823 um2       7,479 um2
-utilization (floorplan)   54.2%           52.3%
-wire                      339,217 um      355,060 um
-power, ``+test=workload``  29.15 mW        29.24 mW
-IR drop VDD, VSS          1.71%, 1.89%    1.59%, 1.71%
-setup, func, SS           +13.8 ps        +23.0 ps
-hold, func, SS/TT/FF      +13.6/+10.1/+4.3  +12.6/+9.7/+4.0
-hold, shift, FF           2,756 flops timed  +3.0 ps, all timed
-========================  ==============  ==============
+=========================  =====================  ======================
+figure                     r17                    r18
+=========================  =====================  ======================
+placed cells               60,208                 55,443
+cell area                  7,823 um2              7,479 um2
+utilization (floorplan)    54.2%                  52.3%
+wire                       339,217 um             355,060 um
+power, workload            29.15 mW               29.24 mW
+IR drop VDD, VSS           1.71%, 1.89%           1.59%, 1.71%
+setup, func, SS            +13.8 ps               +23.0 ps
+hold, func, SS, TT, FF     +13.6, +10.1, +4.3 ps  +12.6, +9.7, +4.0 ps
+hold, shift, FF            2,756 flops timed      +3.0 ps, all timed
+=========================  =====================  ======================
 
 The restitched chains are longer (3.3 to 6.0 mm of stitching a core chain,
 against about 1.8 to 2.0 mm), which is where the wire went.
@@ -168,6 +168,31 @@ from run A's tree, reached 30% at 13:35 (4 threads, 12.8 GB) and was stopped
 to free the cores. The rule is therefore off by default
 (``VROB_CLOCK_NDR ?= 0``), and the trunk routes at default spacing, which the
 README lists as a weakness.
+
+Release sign-off
+----------------
+
+With the shift constraints, the crossing entries and the views committed, and
+``runs/signoff.csv`` renewed from the run above, a clone of commit 541792d
+with its ``build`` linked to this run's build ran
+``signoff run signoff/vrob.toml --release -j 6`` on the same database::
+
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  crossings    11 of 11 items passed, 313 s
+    PASS  slack        36 of 36 items passed, 391 s
+    PASS  ir           2 of 2 items passed, 1437 s
+    PASS  drc          3 of 3 items passed, 1525 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vrob: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run r19 repeated the build from a clean clone of commit e0c0892 at 6 threads
+(its checkout was moved on to 5df2f16 during placement, which changes only the
+crossing entries of the sign-off configuration). Its placement, global-route
+and scan-chain reports and its first three detailed-routing passes (21,768,
+3,721 and 3,235 violations) equalled this run's. It was stopped in detailed
+routing at 19:27, so it has no sign-off of its own. The tree step's report of
+r19 read 383 clock buffers, because the count then matched the last part of
+the name; it matches the whole name since commit aa0dc1d.
 
 Sign-off and project checks
 ---------------------------
@@ -221,6 +246,8 @@ Not run or not done
 * The placed-design IR map: ``signoff run --only ir`` on ``3_place.odb``
   stops with "extraction found no routed net", since its power needs routed
   parasitics. No map of the placed design exists.
-* ``signoff run --release`` was not run on this database.
+* No uninterrupted ``make signoff`` of the final commit ran to the end (r19
+  was stopped), so the database was built in a run that was continued by hand
+  from its global route.
 * Macro clocking one level earlier, useful skew and new straps were not
   tried.

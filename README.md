@@ -16,7 +16,19 @@ M7.
 
 ## Status
 
-RELEASE_STATUS
+**Release 1.0** is the database of run r18, signed off with
+`signoff run signoff/vrob.toml --release` from commit 541792d: **SIGNOFF PASS**
+(30 checks pass, four have nothing to judge), with every project check passing
+on the same database. Run r18 was a `make signoff` from a clean clone of
+6b84930, run with `VROB_CLOCK_NDR=0` at 6 threads, which the release commit
+makes the defaults. Its flow scripts differ from the release commit's only in
+the hold-buffer count of the tree step's report and in the shift constraints,
+which the build does not read and the sign-off read from the release commit. It was stopped in
+detailed routing by a process kill and continued by hand from its global route;
+an uninterrupted repeat (run r19) matched it through three detailed-routing
+passes and was stopped unfinished, so no single uninterrupted `make signoff`
+of the release commit has run to the end. Later commits change documents, the
+run record and a count in the tree step's report only.
 
 The RTL is frozen (commit de4134a) and the outline with it: die
 195.102 x 99.9 um (19,491 um2, a goal of the locked limits), core
@@ -29,20 +41,20 @@ figures, the before-and-after tables and what was not done.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| sustained commit rate, at least 8 groups per cycle | 8.0 | bench `+test=workload`, r18, 5df2f16 |
-| lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, r18, 5df2f16 |
-| two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, r18, 5df2f16 |
-| about 48,000 instances before scan, window depth 4 to 16 | 50,887 cells at depth 4 (46,810 logic cells, 8,640 flops) | sign-off size check, r18, 5df2f16 |
-| core_clk 1.111 ns, setup at SS with 5% OCV | +23.0 ps (func); shift +521.7 ps | sign-off, r18, 5df2f16 |
-| hold at every corner, 8 ps uncertainty | func SS +12.6, TT +9.7, FF +4.0 ps; shift FF +3.0 ps | sign-off and timing-report, r18, 5df2f16 |
-| scan shift at 100 MHz, eight chains | all 8,640 scan flops timed in both modes; 8 chains shift and capture | sign-off, timing-report, scan-shift-sim, scan-capture-sim, r18, 5df2f16 |
-| utilization about 54%, outline about 2:1 | 52.3% (floorplan check); outline 1.95:1 | check-floorplan, r18, 5df2f16 |
-| SLVT at most 32% of instances | 11.8% (6,531 of 55,443 cells) | check-floorplan, r18, 5df2f16 |
-| signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r18, 5df2f16 |
-| static IR drop within 3% at 1.25 times the power virus (2.4% at the virus) | VDD 1.59%, VSS 1.71% at the virus (`+test=workload`); aim 1.6% met on VDD only | sign-off ir, r18, 5df2f16 |
-| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r18, 5df2f16 |
-| no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r18, 5df2f16 |
-| coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r18, 5df2f16 |
+| sustained commit rate, at least 8 groups per cycle | 8.0 | bench `+test=workload`, r18, 541792d |
+| lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, r18, 541792d |
+| two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, r18, 541792d |
+| about 48,000 instances before scan, window depth 4 to 16 | 50,887 cells at depth 4 (46,810 logic cells, 8,640 flops) | sign-off size check, r18, 541792d |
+| core_clk 1.111 ns, setup at SS with 5% OCV | +23.0 ps (func); shift +521.7 ps | sign-off, r18, 541792d |
+| hold at every corner, 8 ps uncertainty | func SS +12.6, TT +9.7, FF +4.0 ps; shift FF +3.0 ps | sign-off and timing-report, r18, 541792d |
+| scan shift at 100 MHz, eight chains | all 8,640 scan flops timed in both modes; 8 chains shift and capture | sign-off, timing-report, scan-shift-sim, scan-capture-sim, r18, 541792d |
+| utilization about 54%, outline about 2:1 | 52.3% (floorplan check); outline 1.95:1 | check-floorplan, r18, 541792d |
+| SLVT at most 32% of instances | 11.8% (6,531 of 55,443 cells) | check-floorplan, r18, 541792d |
+| signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r18, 541792d |
+| static IR drop within 3% at 1.25 times the power virus (2.4% at the virus) | VDD 1.59%, VSS 1.71% at the virus (`+test=workload`); aim 1.6% met on VDD only | sign-off ir, r18, 541792d |
+| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r18, 541792d |
+| no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r18, 541792d |
+| coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r18, 541792d |
 
 Power in the workload run is 29.24 mW, of which 12.8 mW are the register
 files' estimates. The macros have no characterized power, so the sign-off
