@@ -197,7 +197,10 @@ of a synchronizer. The project's own database script swaps and stitches the
 flops, because the flow's ``scan_replace`` fails on ASAP7.
 
 In shift mode ``scan_en`` is a tester input with the shift budget (3000 ps
-from the mean clock arrival, on both clocks), not a constant. A constant 1 on
+from the mean ``core_clk`` arrival), not a constant. The clocks are related in
+shift mode, so that one budget also times the SE pins of the ring-domain
+flops. A second budget on ``ring_clk``, whose tree is about 185 ps shorter,
+would make the tester's one signal look early at every core flop. A constant 1 on
 a clock gate's SE leaves the gate's output without a clock in static timing,
 so about two thirds of the scan flops would go untimed. With ``scan_en`` free,
 shift mode times the shift path of every scan flop, the capture cycle at
