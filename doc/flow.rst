@@ -149,8 +149,8 @@ M5       0.12           5.4           vertical    whole core
 M5       0.12           1.92          vertical    over each macro, on its M4 rails
 M6       0.288          5.4           horizontal  whole core
 M7       0.544          pair pitch    vertical    two pairs of straps over each macro pair
-M8       1.6            10.0          horizontal  whole core
-M9       1.6            10.0          vertical    whole core, block pins
+M8       1.5            5.0           horizontal  whole core
+M9       1.5            5.0           vertical    whole core, block pins
 =======  =============  ============  ==========  ========================================
 
 M7 straps stand only in the columns over the macro pairs, because the buses
@@ -166,9 +166,9 @@ Bumps and IR sources
 ``flow/bumps.tcl`` runs after the grid. It reads the die box and lays out the
 bump lattice at a 50 um pitch, VDD and VSS in a checkerboard, centred on the
 die with every 20 um pad inside it. The frozen die of 195.102 x 99.9 um holds
-4 x 2 bumps, the first centre at (22.551, 24.95) um. Each bump feeds the two
+4 x 2 bumps, the first centre at (22.551, 24.95) um. Each bump feeds the four
 M9 straps of its own net under the pad, at points 2 um apart along each
-strap's centre line, 20 points a bump. The first runs fed each bump only
+strap's centre line, 40 points a bump. The first runs fed each bump only
 where its M9 straps cross its M8 straps, four points a bump, which put the
 whole current through four spots of the thin M9 and overstated the drop. The
 script writes the points as ``sources.VDD`` and ``sources.VSS`` lines to

@@ -227,7 +227,7 @@ Supply and layers
 The abstract blocks every layer from M1 to M9 over the block, so you route
 nothing across it. Inside, signals are routed on M2 to M7, and M8 and M9 carry
 only power. In the abstract ``VDD``
-and ``VSS`` are the block's M8 and M9 straps, 1.6 um wide at a 10 um pitch for
+and ``VSS`` are the block's M8 and M9 straps, 1.5 um wide at a 5 um pitch for
 each net. At the power
 virus the block draws about 29.5 mW, or 42 mA a rail at 0.7 V (run r18, global
 routes). *VROB power and IR drop* describes the grid and the estimates.
@@ -242,8 +242,8 @@ y = 74.95   VSS         VDD         VSS          VDD
 y = 24.95   VDD         VSS         VDD          VSS
 ==========  ==========  ==========  ===========  ===========
 
-Each bump feeds the two M9 straps of its net under the pad, at points 2 um
-apart (80 points a rail). These are the sources of the sign-off's IR analysis,
+Each bump feeds the four M9 straps of its net under the pad, at points 2 um
+apart (160 points a rail). These are the sources of the sign-off's IR analysis,
 listed in the ``[power]`` table of ``signoff/vrob.toml``. With another bump
 map the block's drop figures no longer hold. The block's drop is counted from
 the M9 feed points, so the drop of your bumps and package adds to it.

@@ -93,8 +93,8 @@ y = 74.95   VSS         VDD         VSS          VDD
 y = 24.95   VDD         VSS         VDD          VSS
 ==========  ==========  ==========  ===========  ===========
 
-Each bump feeds the two M9 straps of its net that pass under its pad, at
-points 2 um apart along each strap, 20 points a bump and 80 a rail.
+Each bump feeds the four M9 straps of its net that pass under its pad, at
+points 2 um apart along each strap, 40 points a bump and 160 a rail.
 ``flow/bumps.tcl`` derives the points from the die box, and ``make
 check-bumps`` compares them with the ``[power]`` table of
 ``signoff/vrob.toml``. ``flow/pdn.tcl`` builds the grid (widths and pitches
@@ -108,8 +108,8 @@ M5      0.12   5.4         vertical    whole core
 M5      0.12   1.92        vertical    over each macro, on its M4 rails
 M6      0.288  5.4         horizontal  whole core
 M7      0.544  pair pitch  vertical    two pairs in the column of each macro pair
-M8      1.6    10.0 a net  horizontal  whole core
-M9      1.6    10.0 a net  vertical    whole core, block pins
+M8      1.5    5.0 a net   horizontal  whole core
+M9      1.5    5.0 a net   vertical    whole core, block pins
 ======  =====  ==========  ==========  ==========================================
 
 The grid differs over the macros and in the channels between them:
@@ -136,8 +136,8 @@ M7     4.9%         0.0%
 =====  ===========  ==========
 
 Signal use is the route guides' demand over the tracks that the straps leave
-free. M8 and M9 carry no signal, and their straps take a third of their
-tracks. The V6 cuts are spaced 78 nm apart and the V8 cuts 114 nm apart, because
+free. M8 and M9 carry no signal, and their straps take 60% of their
+width. The V6 cuts are spaced 78 nm apart and the V8 cuts 114 nm apart, because
 the stock via arrays break the deck's spacing there.
 
 Changes for IR drop

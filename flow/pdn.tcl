@@ -44,8 +44,10 @@ foreach offset {2.0 9.0} {
 }
 
 # Power-only mesh on M8 and M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# Each net takes 30% of both layers, since the cells farthest from a bump of their net sit 50 um from it. The straps
+# stay under the 1.805 um at which the kit asks for two cuts a via, and 1.0 um apart as wide M8 and M9 must be.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -9,7 +9,6 @@ IR_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 IR_PLACED_DIR ?= build/ir_placed
 IR_PLACED_OUT ?= $(IR_PLACED_DIR)/signoff
 IR_PLACED_PNG ?= $(IR_PLACED_DIR)/vrob_placed_ir.png
-IR_PLACED_CORES ?= 2
 
 .PHONY: ir-hotspots ir-hotspots-test ir-placed
 
@@ -19,18 +18,17 @@ ir-hotspots:
 	python3 scripts/ir_hotspots.py --ir $(IR_DIR) --odb $(IR_ODB) --config signoff/vrob.toml --die $(IR_DIE) \
 		$(if $(IR_POWER),--power $(IR_POWER)) --out $(IR_HOTSPOTS)
 
-# Run the sign-off's ir check on the placed database from a copy of the configuration, then draw its map.
-# The copy names the database and netlist by links under build, so that it holds no absolute path.
-ir-placed: macro-libs
+# Estimate the drop of the placed database with the routed design's instance power, then draw its map.
+# The sign-off's ir check cannot judge a placed design, since its power needs routed parasitics.
+ir-placed:
 	@test -f $(IR_PLACED_ODB) || { echo "ir-placed: FAIL, no $(IR_PLACED_ODB); run make place first"; exit 1; }
-	@test -f $(dir $(IR_PLACED_ODB))1_2_yosys.v || { echo "ir-placed: FAIL, no 1_2_yosys.v beside $(IR_PLACED_ODB)"; exit 1; }
+	@test -f "$(IR_POWER)" || { echo "ir-placed: FAIL, no instance power beside $(IR_DIR); run make signoff first"; exit 1; }
 	mkdir -p $(IR_PLACED_DIR)
-	ln -sfn $(abspath $(IR_PLACED_ODB)) $(IR_PLACED_DIR)/3_place.odb
-	ln -sfn $(abspath $(dir $(IR_PLACED_ODB))1_2_yosys.v) $(IR_PLACED_DIR)/1_2_yosys.v
-	python3 scripts/ir_placed.py --config signoff/vrob.toml --odb $(IR_PLACED_DIR)/3_place.odb \
-		--synth $(IR_PLACED_DIR)/1_2_yosys.v --out $(IR_PLACED_DIR)/vrob.toml
-	signoff run $(IR_PLACED_DIR)/vrob.toml --only ir -j $(IR_PLACED_CORES) --out $(IR_PLACED_OUT)
-	python3 scripts/ir_map.py --ir $(IR_PLACED_OUT)/ir --config $(IR_PLACED_DIR)/vrob.toml --die $(IR_DIE) --out $(IR_PLACED_PNG)
+	IR_PLACED_ODB=$(IR_PLACED_ODB) IR_POWER=$(IR_POWER) IR_LIMITS=signoff/vrob.limits.toml \
+		IR_PLACED_OUT=$(IR_PLACED_OUT) VROB_FLOW=flow \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/ir_placed.tcl 2>&1 | tee $(IR_PLACED_DIR)/ir_placed.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/ir_map.py --ir $(IR_PLACED_OUT) --config signoff/vrob.toml --die $(IR_DIE) --out $(IR_PLACED_PNG)
 
 # Check the hot-spot rule on a small made-up map, and that a damaged voltage file stops the run
 ir-hotspots-test:

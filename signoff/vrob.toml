@@ -34,8 +34,8 @@ lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 # Bump feed points on the M9 straps, copied from the grid script's bump_sources.toml for the frozen outline;
 # make check-bumps compares them with the built grid
 [power]
-sources.VDD = [["M9", 19.160, 15.950], ["M9", 19.160, 17.950], ["M9", 19.160, 19.950], ["M9", 19.160, 21.950], ["M9", 19.160, 23.950], ["M9", 19.160, 25.950], ["M9", 19.160, 27.950], ["M9", 19.160, 29.950], ["M9", 19.160, 31.950], ["M9", 19.160, 33.950], ["M9", 29.160, 15.950], ["M9", 29.160, 17.950], ["M9", 29.160, 19.950], ["M9", 29.160, 21.950], ["M9", 29.160, 23.950], ["M9", 29.160, 25.950], ["M9", 29.160, 27.950], ["M9", 29.160, 29.950], ["M9", 29.160, 31.950], ["M9", 29.160, 33.950], ["M9", 119.160, 15.950], ["M9", 119.160, 17.950], ["M9", 119.160, 19.950], ["M9", 119.160, 21.950], ["M9", 119.160, 23.950], ["M9", 119.160, 25.950], ["M9", 119.160, 27.950], ["M9", 119.160, 29.950], ["M9", 119.160, 31.950], ["M9", 119.160, 33.950], ["M9", 129.160, 15.950], ["M9", 129.160, 17.950], ["M9", 129.160, 19.950], ["M9", 129.160, 21.950], ["M9", 129.160, 23.950], ["M9", 129.160, 25.950], ["M9", 129.160, 27.950], ["M9", 129.160, 29.950], ["M9", 129.160, 31.950], ["M9", 129.160, 33.950], ["M9", 69.160, 65.950], ["M9", 69.160, 67.950], ["M9", 69.160, 69.950], ["M9", 69.160, 71.950], ["M9", 69.160, 73.950], ["M9", 69.160, 75.950], ["M9", 69.160, 77.950], ["M9", 69.160, 79.950], ["M9", 69.160, 81.950], ["M9", 69.160, 83.950], ["M9", 79.160, 65.950], ["M9", 79.160, 67.950], ["M9", 79.160, 69.950], ["M9", 79.160, 71.950], ["M9", 79.160, 73.950], ["M9", 79.160, 75.950], ["M9", 79.160, 77.950], ["M9", 79.160, 79.950], ["M9", 79.160, 81.950], ["M9", 79.160, 83.950], ["M9", 169.160, 65.950], ["M9", 169.160, 67.950], ["M9", 169.160, 69.950], ["M9", 169.160, 71.950], ["M9", 169.160, 73.950], ["M9", 169.160, 75.950], ["M9", 169.160, 77.950], ["M9", 169.160, 79.950], ["M9", 169.160, 81.950], ["M9", 169.160, 83.950], ["M9", 179.160, 65.950], ["M9", 179.160, 67.950], ["M9", 179.160, 69.950], ["M9", 179.160, 71.950], ["M9", 179.160, 73.950], ["M9", 179.160, 75.950], ["M9", 179.160, 77.950], ["M9", 179.160, 79.950], ["M9", 179.160, 81.950], ["M9", 179.160, 83.950]]
-sources.VSS = [["M9", 64.160, 15.950], ["M9", 64.160, 17.950], ["M9", 64.160, 19.950], ["M9", 64.160, 21.950], ["M9", 64.160, 23.950], ["M9", 64.160, 25.950], ["M9", 64.160, 27.950], ["M9", 64.160, 29.950], ["M9", 64.160, 31.950], ["M9", 64.160, 33.950], ["M9", 74.160, 15.950], ["M9", 74.160, 17.950], ["M9", 74.160, 19.950], ["M9", 74.160, 21.950], ["M9", 74.160, 23.950], ["M9", 74.160, 25.950], ["M9", 74.160, 27.950], ["M9", 74.160, 29.950], ["M9", 74.160, 31.950], ["M9", 74.160, 33.950], ["M9", 164.160, 15.950], ["M9", 164.160, 17.950], ["M9", 164.160, 19.950], ["M9", 164.160, 21.950], ["M9", 164.160, 23.950], ["M9", 164.160, 25.950], ["M9", 164.160, 27.950], ["M9", 164.160, 29.950], ["M9", 164.160, 31.950], ["M9", 164.160, 33.950], ["M9", 174.160, 15.950], ["M9", 174.160, 17.950], ["M9", 174.160, 19.950], ["M9", 174.160, 21.950], ["M9", 174.160, 23.950], ["M9", 174.160, 25.950], ["M9", 174.160, 27.950], ["M9", 174.160, 29.950], ["M9", 174.160, 31.950], ["M9", 174.160, 33.950], ["M9", 14.160, 65.950], ["M9", 14.160, 67.950], ["M9", 14.160, 69.950], ["M9", 14.160, 71.950], ["M9", 14.160, 73.950], ["M9", 14.160, 75.950], ["M9", 14.160, 77.950], ["M9", 14.160, 79.950], ["M9", 14.160, 81.950], ["M9", 14.160, 83.950], ["M9", 24.160, 65.950], ["M9", 24.160, 67.950], ["M9", 24.160, 69.950], ["M9", 24.160, 71.950], ["M9", 24.160, 73.950], ["M9", 24.160, 75.950], ["M9", 24.160, 77.950], ["M9", 24.160, 79.950], ["M9", 24.160, 81.950], ["M9", 24.160, 83.950], ["M9", 114.160, 65.950], ["M9", 114.160, 67.950], ["M9", 114.160, 69.950], ["M9", 114.160, 71.950], ["M9", 114.160, 73.950], ["M9", 114.160, 75.950], ["M9", 114.160, 77.950], ["M9", 114.160, 79.950], ["M9", 114.160, 81.950], ["M9", 114.160, 83.950], ["M9", 124.160, 65.950], ["M9", 124.160, 67.950], ["M9", 124.160, 69.950], ["M9", 124.160, 71.950], ["M9", 124.160, 73.950], ["M9", 124.160, 75.950], ["M9", 124.160, 77.950], ["M9", 124.160, 79.950], ["M9", 124.160, 81.950], ["M9", 124.160, 83.950]]
+sources.VDD = [["M9", 15.660, 15.950], ["M9", 15.660, 17.950], ["M9", 15.660, 19.950], ["M9", 15.660, 21.950], ["M9", 15.660, 23.950], ["M9", 15.660, 25.950], ["M9", 15.660, 27.950], ["M9", 15.660, 29.950], ["M9", 15.660, 31.950], ["M9", 15.660, 33.950], ["M9", 20.660, 15.950], ["M9", 20.660, 17.950], ["M9", 20.660, 19.950], ["M9", 20.660, 21.950], ["M9", 20.660, 23.950], ["M9", 20.660, 25.950], ["M9", 20.660, 27.950], ["M9", 20.660, 29.950], ["M9", 20.660, 31.950], ["M9", 20.660, 33.950], ["M9", 25.660, 15.950], ["M9", 25.660, 17.950], ["M9", 25.660, 19.950], ["M9", 25.660, 21.950], ["M9", 25.660, 23.950], ["M9", 25.660, 25.950], ["M9", 25.660, 27.950], ["M9", 25.660, 29.950], ["M9", 25.660, 31.950], ["M9", 25.660, 33.950], ["M9", 30.660, 15.950], ["M9", 30.660, 17.950], ["M9", 30.660, 19.950], ["M9", 30.660, 21.950], ["M9", 30.660, 23.950], ["M9", 30.660, 25.950], ["M9", 30.660, 27.950], ["M9", 30.660, 29.950], ["M9", 30.660, 31.950], ["M9", 30.660, 33.950], ["M9", 115.660, 15.950], ["M9", 115.660, 17.950], ["M9", 115.660, 19.950], ["M9", 115.660, 21.950], ["M9", 115.660, 23.950], ["M9", 115.660, 25.950], ["M9", 115.660, 27.950], ["M9", 115.660, 29.950], ["M9", 115.660, 31.950], ["M9", 115.660, 33.950], ["M9", 120.660, 15.950], ["M9", 120.660, 17.950], ["M9", 120.660, 19.950], ["M9", 120.660, 21.950], ["M9", 120.660, 23.950], ["M9", 120.660, 25.950], ["M9", 120.660, 27.950], ["M9", 120.660, 29.950], ["M9", 120.660, 31.950], ["M9", 120.660, 33.950], ["M9", 125.660, 15.950], ["M9", 125.660, 17.950], ["M9", 125.660, 19.950], ["M9", 125.660, 21.950], ["M9", 125.660, 23.950], ["M9", 125.660, 25.950], ["M9", 125.660, 27.950], ["M9", 125.660, 29.950], ["M9", 125.660, 31.950], ["M9", 125.660, 33.950], ["M9", 130.660, 15.950], ["M9", 130.660, 17.950], ["M9", 130.660, 19.950], ["M9", 130.660, 21.950], ["M9", 130.660, 23.950], ["M9", 130.660, 25.950], ["M9", 130.660, 27.950], ["M9", 130.660, 29.950], ["M9", 130.660, 31.950], ["M9", 130.660, 33.950], ["M9", 65.660, 65.950], ["M9", 65.660, 67.950], ["M9", 65.660, 69.950], ["M9", 65.660, 71.950], ["M9", 65.660, 73.950], ["M9", 65.660, 75.950], ["M9", 65.660, 77.950], ["M9", 65.660, 79.950], ["M9", 65.660, 81.950], ["M9", 65.660, 83.950], ["M9", 70.660, 65.950], ["M9", 70.660, 67.950], ["M9", 70.660, 69.950], ["M9", 70.660, 71.950], ["M9", 70.660, 73.950], ["M9", 70.660, 75.950], ["M9", 70.660, 77.950], ["M9", 70.660, 79.950], ["M9", 70.660, 81.950], ["M9", 70.660, 83.950], ["M9", 75.660, 65.950], ["M9", 75.660, 67.950], ["M9", 75.660, 69.950], ["M9", 75.660, 71.950], ["M9", 75.660, 73.950], ["M9", 75.660, 75.950], ["M9", 75.660, 77.950], ["M9", 75.660, 79.950], ["M9", 75.660, 81.950], ["M9", 75.660, 83.950], ["M9", 80.660, 65.950], ["M9", 80.660, 67.950], ["M9", 80.660, 69.950], ["M9", 80.660, 71.950], ["M9", 80.660, 73.950], ["M9", 80.660, 75.950], ["M9", 80.660, 77.950], ["M9", 80.660, 79.950], ["M9", 80.660, 81.950], ["M9", 80.660, 83.950], ["M9", 165.660, 65.950], ["M9", 165.660, 67.950], ["M9", 165.660, 69.950], ["M9", 165.660, 71.950], ["M9", 165.660, 73.950], ["M9", 165.660, 75.950], ["M9", 165.660, 77.950], ["M9", 165.660, 79.950], ["M9", 165.660, 81.950], ["M9", 165.660, 83.950], ["M9", 170.660, 65.950], ["M9", 170.660, 67.950], ["M9", 170.660, 69.950], ["M9", 170.660, 71.950], ["M9", 170.660, 73.950], ["M9", 170.660, 75.950], ["M9", 170.660, 77.950], ["M9", 170.660, 79.950], ["M9", 170.660, 81.950], ["M9", 170.660, 83.950], ["M9", 175.660, 65.950], ["M9", 175.660, 67.950], ["M9", 175.660, 69.950], ["M9", 175.660, 71.950], ["M9", 175.660, 73.950], ["M9", 175.660, 75.950], ["M9", 175.660, 77.950], ["M9", 175.660, 79.950], ["M9", 175.660, 81.950], ["M9", 175.660, 83.950], ["M9", 180.660, 65.950], ["M9", 180.660, 67.950], ["M9", 180.660, 69.950], ["M9", 180.660, 71.950], ["M9", 180.660, 73.950], ["M9", 180.660, 75.950], ["M9", 180.660, 77.950], ["M9", 180.660, 79.950], ["M9", 180.660, 81.950], ["M9", 180.660, 83.950]]
+sources.VSS = [["M9", 63.160, 15.950], ["M9", 63.160, 17.950], ["M9", 63.160, 19.950], ["M9", 63.160, 21.950], ["M9", 63.160, 23.950], ["M9", 63.160, 25.950], ["M9", 63.160, 27.950], ["M9", 63.160, 29.950], ["M9", 63.160, 31.950], ["M9", 63.160, 33.950], ["M9", 68.160, 15.950], ["M9", 68.160, 17.950], ["M9", 68.160, 19.950], ["M9", 68.160, 21.950], ["M9", 68.160, 23.950], ["M9", 68.160, 25.950], ["M9", 68.160, 27.950], ["M9", 68.160, 29.950], ["M9", 68.160, 31.950], ["M9", 68.160, 33.950], ["M9", 73.160, 15.950], ["M9", 73.160, 17.950], ["M9", 73.160, 19.950], ["M9", 73.160, 21.950], ["M9", 73.160, 23.950], ["M9", 73.160, 25.950], ["M9", 73.160, 27.950], ["M9", 73.160, 29.950], ["M9", 73.160, 31.950], ["M9", 73.160, 33.950], ["M9", 78.160, 15.950], ["M9", 78.160, 17.950], ["M9", 78.160, 19.950], ["M9", 78.160, 21.950], ["M9", 78.160, 23.950], ["M9", 78.160, 25.950], ["M9", 78.160, 27.950], ["M9", 78.160, 29.950], ["M9", 78.160, 31.950], ["M9", 78.160, 33.950], ["M9", 163.160, 15.950], ["M9", 163.160, 17.950], ["M9", 163.160, 19.950], ["M9", 163.160, 21.950], ["M9", 163.160, 23.950], ["M9", 163.160, 25.950], ["M9", 163.160, 27.950], ["M9", 163.160, 29.950], ["M9", 163.160, 31.950], ["M9", 163.160, 33.950], ["M9", 168.160, 15.950], ["M9", 168.160, 17.950], ["M9", 168.160, 19.950], ["M9", 168.160, 21.950], ["M9", 168.160, 23.950], ["M9", 168.160, 25.950], ["M9", 168.160, 27.950], ["M9", 168.160, 29.950], ["M9", 168.160, 31.950], ["M9", 168.160, 33.950], ["M9", 173.160, 15.950], ["M9", 173.160, 17.950], ["M9", 173.160, 19.950], ["M9", 173.160, 21.950], ["M9", 173.160, 23.950], ["M9", 173.160, 25.950], ["M9", 173.160, 27.950], ["M9", 173.160, 29.950], ["M9", 173.160, 31.950], ["M9", 173.160, 33.950], ["M9", 178.160, 15.950], ["M9", 178.160, 17.950], ["M9", 178.160, 19.950], ["M9", 178.160, 21.950], ["M9", 178.160, 23.950], ["M9", 178.160, 25.950], ["M9", 178.160, 27.950], ["M9", 178.160, 29.950], ["M9", 178.160, 31.950], ["M9", 178.160, 33.950], ["M9", 13.160, 65.950], ["M9", 13.160, 67.950], ["M9", 13.160, 69.950], ["M9", 13.160, 71.950], ["M9", 13.160, 73.950], ["M9", 13.160, 75.950], ["M9", 13.160, 77.950], ["M9", 13.160, 79.950], ["M9", 13.160, 81.950], ["M9", 13.160, 83.950], ["M9", 18.160, 65.950], ["M9", 18.160, 67.950], ["M9", 18.160, 69.950], ["M9", 18.160, 71.950], ["M9", 18.160, 73.950], ["M9", 18.160, 75.950], ["M9", 18.160, 77.950], ["M9", 18.160, 79.950], ["M9", 18.160, 81.950], ["M9", 18.160, 83.950], ["M9", 23.160, 65.950], ["M9", 23.160, 67.950], ["M9", 23.160, 69.950], ["M9", 23.160, 71.950], ["M9", 23.160, 73.950], ["M9", 23.160, 75.950], ["M9", 23.160, 77.950], ["M9", 23.160, 79.950], ["M9", 23.160, 81.950], ["M9", 23.160, 83.950], ["M9", 28.160, 65.950], ["M9", 28.160, 67.950], ["M9", 28.160, 69.950], ["M9", 28.160, 71.950], ["M9", 28.160, 73.950], ["M9", 28.160, 75.950], ["M9", 28.160, 77.950], ["M9", 28.160, 79.950], ["M9", 28.160, 81.950], ["M9", 28.160, 83.950], ["M9", 113.160, 65.950], ["M9", 113.160, 67.950], ["M9", 113.160, 69.950], ["M9", 113.160, 71.950], ["M9", 113.160, 73.950], ["M9", 113.160, 75.950], ["M9", 113.160, 77.950], ["M9", 113.160, 79.950], ["M9", 113.160, 81.950], ["M9", 113.160, 83.950], ["M9", 118.160, 65.950], ["M9", 118.160, 67.950], ["M9", 118.160, 69.950], ["M9", 118.160, 71.950], ["M9", 118.160, 73.950], ["M9", 118.160, 75.950], ["M9", 118.160, 77.950], ["M9", 118.160, 79.950], ["M9", 118.160, 81.950], ["M9", 118.160, 83.950], ["M9", 123.160, 65.950], ["M9", 123.160, 67.950], ["M9", 123.160, 69.950], ["M9", 123.160, 71.950], ["M9", 123.160, 73.950], ["M9", 123.160, 75.950], ["M9", 123.160, 77.950], ["M9", 123.160, 79.950], ["M9", 123.160, 81.950], ["M9", 123.160, 83.950], ["M9", 128.160, 65.950], ["M9", 128.160, 67.950], ["M9", 128.160, 69.950], ["M9", 128.160, 71.950], ["M9", 128.160, 73.950], ["M9", 128.160, 75.950], ["M9", 128.160, 77.950], ["M9", 128.160, 79.950], ["M9", 128.160, 81.950], ["M9", 128.160, 83.950]]
 
 # Ring port handshake levels and in-reset bits, two flops in the receiving domain
 [[crossing]]
