@@ -10,7 +10,7 @@ IR_PLACED_DIR ?= build/ir_placed
 IR_PLACED_OUT ?= $(IR_PLACED_DIR)/signoff
 IR_PLACED_PNG ?= $(IR_PLACED_DIR)/vrob_placed_ir.png
 
-.PHONY: ir-hotspots ir-hotspots-test ir-placed
+.PHONY: ir-hotspots ir-hotspots-test ir-placed ir-try
 
 # List each rail's worst node and hot spots, with the cells in them; without the sign-off's per-instance power the
 # cells are ranked by drive and load
@@ -29,6 +29,23 @@ ir-placed:
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/ir_placed.tcl 2>&1 | tee $(IR_PLACED_DIR)/ir_placed.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/ir_map.py --ir $(IR_PLACED_OUT) --config signoff/vrob.toml --die $(IR_DIE) --out $(IR_PLACED_PNG)
+
+IR_TRY_ODB ?= $(ECO_RESULTS)/6_final.odb
+IR_TRY_NAME ?= variant
+IR_TRY_DIR ?= build/ir_try/$(IR_TRY_NAME)
+
+# Rebuild the grid of a routed database as IR_TRY_MESH and IR_TRY_M7_OFFSETS give, then run the ir check on it
+ir-try: macro-libs
+	@test -f $(IR_TRY_ODB) || { echo "ir-try: FAIL, no $(IR_TRY_ODB)"; exit 1; }
+	mkdir -p $(IR_TRY_DIR)
+	IR_TRY_ODB=$(IR_TRY_ODB) IR_TRY_OUT=$(IR_TRY_DIR) IR_TRY_MESH="$(IR_TRY_MESH)" IR_TRY_M7_OFFSETS="$(IR_TRY_M7_OFFSETS)" \
+		VROB_FLOW=flow openroad -no_init -exit scripts/ir_try.tcl > $(IR_TRY_DIR)/ir_try.log 2>&1 \
+		|| { tail -n 5 $(IR_TRY_DIR)/ir_try.log; echo "ir-try: FAIL, see $(IR_TRY_DIR)/ir_try.log"; exit 1; }
+	grep '^ir_try:' $(IR_TRY_DIR)/ir_try.log
+	python3 scripts/ir_try.py --config signoff/vrob.toml --odb $(IR_TRY_DIR)/6_final.odb \
+		--sources $(IR_TRY_DIR)/bump_sources.toml --out $(IR_TRY_DIR)/vrob.toml
+	signoff run $(IR_TRY_DIR)/vrob.toml --only ir -j 2 --out $(IR_TRY_DIR)/signoff
+	grep -H 'Percentage drop' $(IR_TRY_DIR)/signoff/ir/VDD.log $(IR_TRY_DIR)/signoff/ir/VSS.log
 
 # Check the hot-spot rule on a small made-up map, and that a damaged voltage file stops the run
 ir-hotspots-test:
