@@ -491,8 +491,10 @@ target                     what it does                                         
 ``make scan-capture-sim``  load, one capture and unload of every chain, 4 patterns     7 to 10 min
 ``make reports``           hold buffers by class, power by group and unit, the north   5 min
                            band and the IR hot spots of the final database
-``make ir-placed``         the sign-off's IR check on the placed database (stops:      4 min
-                           the sign-off needs routed parasitics for power)
+``make ir-placed``         an IR estimate and map of the placed database with the      1 min
+                           routed design's instance power (after ``make signoff``)
+``make ir-try``            the sign-off's ir check on a routed database whose grid is  10 min
+                           rebuilt as ``IR_TRY_MESH`` and ``IR_TRY_M7_OFFSETS`` give
 =========================  ==========================================================  ====================
 
 The times are at 8 threads, those of the later stages from r14. Most of the

@@ -153,7 +153,34 @@ side by side with the buffer of the macro that faces it across the channel.
 From run r18 on, each macro clock pin has a BUFx12 of its own,
 and the buffers of two macros that face each other stand at staggered heights
 (the ``wclk`` buffers 2 and 6 um, the ``rclk`` buffers 10 and 14 um below the
-macro's ``wclk`` pin). No strap or via was added for IR drop.
+macro's ``wclk`` pin).
+
+That left ``VSS`` at 1.71% against the aim of 1.6%. Its worst nodes lie in
+the south-west corner, 50 um from the nearest ``VSS`` bump, and the map
+falls off with the distance from the bumps of each rail, so most of the drop
+is lateral, in the M8 and M9 mesh. The grid ideas were then tried on run
+r18's routed database with ``make ir-try``, which rebuilds only its supply
+grid from ``flow/pdn.tcl`` with the changes named and runs the sign-off's ir
+check on it (``runs/r21/ir_try.txt``):
+
+==========================================  =========  =========
+grid on r18's routed database               VDD        VSS
+==========================================  =========  =========
+as built (M8 and M9 1.6 um at 10 um a net)  1.59%      1.71%
+M7 pairs added in the channels and edges    1.32%      1.46%
+M8 and M9 2.0 um at 6 um a net              1.26%      1.19%
+M8 and M9 1.5 um at 5 um a net (kept)       1.28%      1.22%
+kept mesh and the channel M7 pairs          1.01%      0.95%
+==========================================  =========  =========
+
+The denser top mesh is kept: it meets the aim on both rails with margin, M8
+and M9 carry no signal, and the M7 straps below it are unchanged, so
+placement and routing see the same tracks. The straps stay 1.5 um wide,
+under the 1.805 um at which the kit asks for two cuts a via, and 1.0 um
+apart as wide M8 and M9 must be. The channel M7 pairs would take M7 tracks in
+the channels, which the plan keeps for the buses between the logic and the
+macros, and the aim is met without them, so they were not added. The new grid gives each bump four straps of its net, 40 feed points a
+bump.
 
 Static drop
 -----------

@@ -8,11 +8,11 @@ vrob,core_area_um2,18234.9
 vrob,die_area_um2,19490.7
 vrob,excepted_endpoints,676
 vrob,exceptions,21
-vrob,hold_slack_ns,0.00302
+vrob,hold_slack_ns,0.00406
 vrob,max_delays_ns,11.111
 vrob,period_ns,1.111
-vrob,power_mw,29.2382
-vrob,setup_slack_ns,0.022978
+vrob,power_mw,29.2387
+vrob,setup_slack_ns,0.022107
 vrob,synth_cells,50887
 vrob,timed_endpoints,45601
-vrob,wire_length_um,355062
+vrob,wire_length_um,355021
