@@ -53,21 +53,21 @@ double-spacing rule on the trunk (``VROB_CLOCK_NDR=1``) slowed detailed routing
 against crosstalk.
 
 The latency that you balance against is the insertion delay from the clock
-port to the register and macro clock pins. Run r18 gave (``views/vrob_clocks.txt``):
+port to the register and macro clock pins. Run r21 gave (``views/vrob_clocks.txt``):
 
 =============  ======  ==============  =========  ===============
 clock          corner  insertion (ps)  mean (ps)  skew (ps)
 =============  ======  ==============  =========  ===============
-``core_clk``   SS      228.4 to 290.1  253.9      61.7 (48.9 regs)
-``core_clk``   TT      168.5 to 221.8  188.2      53.3 (41.7 regs)
-``core_clk``   FF      134.4 to 183.5  151.2      49.0 (39.1 regs)
+``core_clk``   SS      229.4 to 290.9  254.1      61.5 (48.2 regs)
+``core_clk``   TT      169.1 to 222.4  188.3      53.3 (41.7 regs)
+``core_clk``   FF      134.8 to 183.9  151.2      49.1 (39.1 regs)
 ``ring_clk``   SS      66.1 to 72.3    68.9       6.2
-``ring_clk``   TT      48.7 to 54.0    51.3       5.3
+``ring_clk``   TT      48.8 to 54.0    51.3       5.2
 ``ring_clk``   FF      38.6 to 43.6    41.1       5.0
 =============  ======  ==============  =========  ===============
 
-The macro clock pins arrive 261.1 to 290.1 ps at SS, later than the registers
-on average by 16.8 ps, since each hangs on a buffer of its own below a leaf.
+The macro clock pins arrive 261.9 to 290.9 ps at SS, later than the registers
+on average by 17.3 ps, since each hangs on a buffer of its own below a leaf.
 Every figure lies midway between the early and late arrival with 5% OCV. The
 sign-off put the mean clock latency of the same run at 253.9 ps at SS.
 ``views/vrob_clocks.txt`` gives the figures of the layout that the views come
@@ -89,8 +89,8 @@ delay of 500 ps means the data reach the pin 500 ps after the edge at that
 register. Before the tree is built, ``at_mean_arrival`` gives ``-clock
 core_clk`` alone, which is the ideal clock.
 Every minimum delay is 0, so your data may change from that edge on, and not
-before it. The registers behind the ports lay within 21.9 ps of the mean at
-SS in run r18 (the sign-off's port skew, at most 55.6 ps).
+before it. The registers behind the ports lay within 24.6 ps of the mean at
+SS in run r21 (the sign-off's port skew, at most 55.6 ps).
 
 ==================================  ==========  =========  ==========  ========
 ports                               clock       outside    inside      shift
@@ -181,7 +181,7 @@ chain  in                out                clock         flops   inverting
 7      ``scan_in[7]``    ``scan_out[7]``    ``ring_clk``  84      no
 =====  ================  =================  ============  ======  =========
 
-The lengths are those of run r18. A chain with an odd number of flops inverts
+The lengths are those of runs r18 and r21, which have the same chains. A chain with an odd number of flops inverts
 from ``scan_in`` to ``scan_out``. Chains 0 to 6 each hold the flops of one
 vertical stripe of the block, west to east, ordered leaf by leaf along the
 clock tree, and a ``BUFx2`` drives each ``scan_out``. No chain ends on the
@@ -262,8 +262,8 @@ Known weaknesses
   static timing alone.
 - The clock trunk is routed at default spacing, without a non-default rule,
   because double spacing slowed detailed routing 2.7 times.
-- The VSS drop of 1.71% at the power virus is above the aim of 1.6%, though
-  within the 2.4% limit, with hot spots in the macro row.
+- The worst drop (1.28% on VDD, 1.22% on VSS at the power virus) lies in the
+  channel west of ``bank[0].done_bank``, where the grid has no M7 straps.
 - The port budgets give inputs a minimum delay of 0 from the mean clock
   arrival, so about 1,450 hold buffers sit behind the input ports. A minimum
   delay agreed with the driving registers would remove most of them.

@@ -33,6 +33,8 @@ database with its SPEF and the sign-off's activity, which covers every pin.
 Its total lies 0.3% below the sign-off's 29.24 mW for the same run, which
 reads the parasitics of its own extraction. At 0.7 V the virus draws about
 42 mA a rail. The record of run r17 does not split registers from logic.
+Run r21, with the denser top mesh, gives the same figures within 0.002 mW
+(``runs/r21/power.txt``).
 
 The units draw as follows in run r18 (``runs/r18/power.txt``), in mW. Each
 cell counts in the unit whose instance name it begins with. Clock buffers,
@@ -123,8 +125,10 @@ The grid differs over the macros and in the channels between them:
   because the buses between the logic and the macros run down them.
 
 The north band (y from 67.77 to 97.74 um, under the north pins) has the core
-grid alone, and no strap was added there. In the global routes of run r18 the
-straps and the signals take these shares of the band's tracks:
+grid alone, and no strap was added there. Its worst drop is 0.86% on
+``VDD`` and 0.93% on ``VSS`` in run r21 (1.13% and 1.14% in r18). In the
+global routes of run r18 the straps and the signals take these shares of the
+band's tracks, and run r21 gives the same (``runs/r21/north_band.txt``):
 
 =====  ===========  ==========
 layer  straps take  signal use
@@ -155,7 +159,7 @@ and the buffers of two macros that face each other stand at staggered heights
 (the ``wclk`` buffers 2 and 6 um, the ``rclk`` buffers 10 and 14 um below the
 macro's ``wclk`` pin).
 
-That left ``VSS`` at 1.71% against the aim of 1.6%. Its worst nodes lie in
+That left ``VSS`` at 1.71% against the aim of 1.6%. Its worst nodes lay in
 the south-west corner, 50 um from the nearest ``VSS`` bump, and the map
 falls off with the distance from the bumps of each rail, so most of the drop
 is lateral, in the M8 and M9 mesh. The grid ideas were then tried on run
@@ -191,21 +195,22 @@ requirement of 3% at 1.25 times the virus is the sign-off's limit of 2.4% at
 the virus. The millivolts are taken from the percentages at 0.7 V.
 
 ======  ==============  ===============  ========================================
-rail    at the virus    at 1.25 times    worst node (run r18)
+rail    at the virus    at 1.25 times    worst node (run r21)
 ======  ==============  ===============  ========================================
-VDD     1.59%, 11.1 mV  1.98%, 13.9 mV   ``_535_`` beside ``bank[0].done_bank``
-VSS     1.71%, 12.0 mV  2.14%, 15.0 mV   ``clkbuf_leaf_1_core_clk_regs`` beside
-                                         ``payload_low``
+VDD     1.28%, 9.0 mV   1.60%, 11.2 mV   ``_535_`` beside ``bank[0].done_bank``
+VSS     1.22%, 8.6 mV   1.53%, 10.7 mV   ``bank[0].done_bank/hold7329`` beside
+                                         the same macro
 limit   2.4%, 16.8 mV   3%, 21.0 mV
 ======  ==============  ===============  ========================================
 
-In run r17 the worst nodes were 1.71% and 1.89%, at a hold buffer and at the
-single clock buffer of ``bank[0].done_bank``, which stood side by side with
-that of the macro facing it across the channel. One buffer for each macro
-clock pin, spread along the channel, took 0.12 and 0.18 points off. VDD now
-meets the aim of 1.6% and VSS misses it by 0.11 points. The drop is counted
-from the M9 feed points, so the drop of the bumps and the package above them
-is not included.
+Run r18, with the old mesh, had 1.59% and 1.71%, its worst ``VSS`` node at
+a leaf clock buffer in the south-west corner. Both rails now meet the aim of
+1.6%. The worst nodes of both now lie at (110, 23) um, in the channel west of
+``bank[0].done_bank``, where there is no M7 and the current reaches M6 from the
+M7 columns over the macros. The channel M7 pairs of ``make ir-try`` would
+take about 0.27 points off both rails there.
+The drop is counted from the M9 feed points, so the drop of the bumps and the
+package above them is not included.
 
 Hot spots
 ---------
@@ -213,28 +218,30 @@ Hot spots
 The specification defines a hot spot as a 10 x 10 um window of the map whose
 worst node drops at least 1.2% and 0.15 points more than the mean of its eight
 neighbours. ``make ir-hotspots`` lists them with their cells and the likely
-cause. Run r18 has 9 on VDD and 13 on VSS, all in the macro row between
-y = 10 and 40 um (``runs/r18/ir_hotspots.txt``):
+cause. Run r18 had 9 on ``VDD`` and 13 on ``VSS``, all in the macro row
+between y = 10 and 40 um (``runs/r18/ir_hotspots.txt``), the worst ``VSS``
+ones in the south-west corner, 49 um from a ``VSS`` feed point. With the
+denser top mesh, run r21 has 2 on ``VDD`` and 3 on ``VSS``
+(``runs/r21/ir_hotspots.txt``):
 
 ======  ==================  ======  ============================================
 rail    window (um)         drop    cells and likely cause
 ======  ==================  ======  ============================================
-VSS     10-20, 10-20        1.71%   two leaf clock buffers beside
-                                    ``payload_low``, 49 um from a VSS feed point
-VSS     30-40, 10-20        1.65%   ``payload_high`` and a leaf clock buffer,
-                                    0.5 mW, 3.3 times the mean window
-VSS     10-20, 20-30        1.65%   ``clkbuf_macro_payload_low_rclk``, 41 um
-                                    from a VSS feed point
-VDD     110-120, 20-30      1.59%   ``bank[0].done_bank`` read logic, no M3 or M4
+VDD     110-120, 20-30      1.28%   ``bank[0].done_bank`` read logic, 0.39 mW,
+                                    2.6 times the mean window, no M3 or M4
                                     under the channel
-VDD     100-110, 20-30      1.58%   ``clkbuf_macro_bank_0_done_bank_wclk`` and a
-                                    fanout-92 buffer
+VDD     100-110, 20-30      1.27%   ``clkbuf_macro_bank_0_done_bank_wclk`` and a
+                                    fanout-92 buffer, no M7 in the channel
+VSS     110-120, 20-30      1.23%   the same cells as the first, 37 um from a
+                                    ``VSS`` feed point
+VSS     100-110, 20-30      1.22%   the same cells as the second
+VSS     30-40, 10-20        1.21%   ``payload_high`` and a leaf clock buffer,
+                                    0.5 mW, 3.3 times the mean window
 ======  ==================  ======  ============================================
 
-No strap or via has been added, so the hot spots stand. The first-order
-ranking of the script puts an M8 and M9 path toward the nearest VSS bump at
-the south-west corner first, then more vias from M5 to M8 in the channels,
-where M7 runs only over the macro columns.
+All five lie below the aim of 1.6%, so no further strap was added. The
+channel M7 pairs that ``make ir-try`` tried would reach the two windows west
+of the macro (100-110 um), which have no V6 or V7 cut.
 
 Maps
 ----
@@ -242,16 +249,26 @@ Maps
 ``make ir-map`` draws the sign-off's node voltages of both rails, ``VDD`` on
 the left and ``VSS`` on the right, blue for no drop and red for 2.4% at the
 virus, with the feed points in white. The macros have no nodes in the
-sign-off's grid model and show grey. ``make ir-placed`` runs the sign-off's IR
-check on the placed database and would draw the same map of it, but the
-sign-off stops there with "extraction found no routed net", since its power
-needs routed parasitics.
+sign-off's grid model and show grey.
+
+The sign-off's ir check cannot judge a placed design, because its power needs
+routed parasitics. ``make ir-placed`` therefore gives an estimate for the
+placed database. It charges each placed instance the power that the
+sign-off gave it in the routed workload run and each macro its estimate,
+solves the placed grid with OpenROAD's PSM from the same feed points, with
+the sheet and via resistance of the platform's RC table (M8 and M9 at M7's
+figure), and draws the same map. Cells added after placement (the clock tree,
+hold buffers and filler) draw nothing, so run r21's placed map carries
+23.56 of the 29.24 mW and reads 1.05% on ``VDD`` and 1.15% on ``VSS``
+(``runs/r21/ir_placed.txt``). With the old mesh, run r18's placed database gave
+1.32% and 1.46% in the same way. The estimate shows where the placement puts
+the drop, not a bound on it.
 
 =============================  =============================================
 map                            layout
 =============================  =============================================
-``runs/vrob_ir.png``           routed design of run r18, at the power virus
+``runs/vrob_ir.png``           routed design of run r21, at the power virus
+``runs/vrob_placed_ir.png``    placed design of run r21, estimate
+``runs/r18/vrob_ir.png``       routed design of run r18, old mesh
 ``runs/r15-ir-map-r14.png``    routed design of run r14, old outline
 =============================  =============================================
-
-No map of a placed design exists.

@@ -2,9 +2,9 @@ VROB release 1.0
 ================
 
 Release 1.0 of the VROB, the element-group reorder and commit unit of one
-vector core, is the database of run r18, signed off with ``signoff run
-signoff/vrob.toml --release`` from commit 541792d (``SIGNOFF PASS``, 30 checks
-passed, four not applicable). It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
+vector core, is the database of run r21, signed off with ``signoff run
+signoff/vrob.toml --release`` from commit a16961a (``SIGNOFF PASS``, 30 checks passed, four not applicable).
+It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
 (1.111 ns) with eight register-file macros, full scan and a ring control port
 on its own clock. *VROB integration* tells you how to place, clock, reset,
 test and supply it.
@@ -26,8 +26,9 @@ scan chains                  ``views/vrob_scan_chains.txt``
 clock latency                ``views/vrob_clocks.txt``
 GDS and SPEF                 ``vrob.gds`` and ``vrob.spef``, written by
                              ``make views`` and not committed
-IR map with its activity     ``runs/vrob_ir.png``, at the bench run
-                             ``+test=workload``
+IR maps                      ``runs/vrob_ir.png``, at the bench run
+                             ``+test=workload``, and the placed-design
+                             estimate ``runs/vrob_placed_ir.png``
 grid changes                 *VROB power and IR drop*, Changes for IR drop
 documents                    ``doc/``: specification, interface,
                              micro-architecture, testbench, protocol models,
@@ -54,9 +55,11 @@ Run these from the root of a clean checkout of the release commit:
 ``make signoff`` runs at 6 threads, the count at which the committed views
 were built, and takes about 2.5 hours. It writes the views as well, and it fails when the sign-off fails or a project check fails.
 Only ``SIGNOFF PASS`` is sign-off, and the release run admits no open item.
-Its verdict and figures are in the record of run r18, which also says how
-that run was continued by hand from its global route and that the
-uninterrupted repeat (run r19) was stopped in detailed routing.
+Its verdict and figures are in the record of run r21. That run built the
+release database with ``make signoff`` from a clean clone of 4001638 and
+failed only the rebuilt check, because the views committed with it had been
+written from an earlier database. The views were rewritten from r21's
+database before the release run.
 
 Closed and open
 ---------------
@@ -65,13 +68,13 @@ Closed: the specification and interface, the design review, the two Murphi
 models, the RTL (frozen with the outline), the testbench with its reference
 model, mutants and coverage in CI, the constraints of both modes, the flow to
 GDS with the routed ECO, shift timing on all 8,640 scan flops, the IR map and
-hot spots, the hand-off views, the scan capture simulation, and the
-integration and power notes.
+hot spots, the IR aim of 1.6% on both rails, the hand-off views, the scan
+capture simulation, and the integration and power notes.
 
-Open: ``signoff/pending`` holds no row. The VSS drop is above the aim of 1.6%,
-no IR map of the placed design exists, the clock trunk has no non-default
-rule, and no uninterrupted ``make signoff`` of the release commit has run to
-the end. The record of run r18 lists what was not run.
+Open: ``signoff/pending`` holds no row. No uninterrupted ``make signoff`` of
+the release commit has run to the end, the placed-design IR map is the
+project's own estimate, and the clock trunk has no non-default rule. The
+record of run r21 lists what was not run.
 
 Known weaknesses
 ----------------
@@ -88,10 +91,10 @@ Known weaknesses
   clocks together.
 - The clock trunk is routed at default spacing. A double-spacing rule
   (``VROB_CLOCK_NDR=1``) slowed detailed routing 2.7 times and is off.
-- The VSS drop (1.71%) is above the aim of 1.6%, with 13 hot spots in the
-  macro row. No strap or via was added for them.
-- No IR map of the placed design exists, because the sign-off's IR check
-  needs routed parasitics.
+- The channels between the macro pairs have no M7 straps, and the worst
+  nodes of both rails (1.28% and 1.22%) lie in one of them.
+- The IR map of the placed design is an estimate of the project's, because
+  the sign-off's ir check needs routed parasitics.
 - About 1,450 hold buffers serve input ports, whose minimum input delay of 0
   counts from the mean clock arrival.
 - The LEF abstract blocks every layer over the whole block.

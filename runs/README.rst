@@ -32,6 +32,8 @@ run                         date        commit                      stage reache
 `r17-signoff`_              2026-12-24  e84dfe4                     6 + ECO (GDS)  +13.8     0          +4.3      0         0    7,823      60,208     54.6%
 `r18-closure`_              2026-12-24  6b84930                     6 + ECO (GDS)  +23.0     0          +4.0      0         0    7,479      55,443     52.3%
 r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped)  \-        \-         \-        0         \-   \-         \-         \-
+`r20 (in r21's record)`_    2026-12-24  9a59bac                     6 + ECO (GDS)  +23.0     0          +4.0      0         0    7,479      55,443     52.3%
+`r21-release`_              2026-12-24  4001638                     6 + ECO (GDS)  +22.1     0          +4.6      0         0    7,479      55,443     52.3%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -53,14 +55,19 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r16-clean-signoff: r16-clean-signoff.rst
 .. _r17-signoff: r17-signoff.rst
 .. _r18-closure: r18-closure.rst
+.. _r20 (in r21's record): r21-release.rst
+.. _r21-release: r21-release.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
-routed design of r18 is shown in ``vrob_routed.png``, with the signal wires on
+routed design of r21 is shown in ``vrob_routed.png``, with the signal wires on
 M2 to M7 and the supply nets hidden, and its static IR map at the power virus
-in ``vrob_ir.png``. ``r15-ir-map-r14.png`` is the map of the r15 experiment.
-The utilization of r18 is the floorplan check's; earlier rows from r16 on give
-the sign-off's figure with taps. ``r18/`` holds the report excerpts of r18:
-hold buffers by class (and of r17's flow), power by group and unit, the north
-band, the IR hot spots, the timing summary and the worst paths.
-``signoff.csv`` holds the figures of the last recorded run.
+in ``vrob_ir.png``. ``vrob_placed_ir.png`` is the IR estimate of r21's placed
+design, ``r18/vrob_ir.png`` the map of r18 with the old mesh and
+``r15-ir-map-r14.png`` the map of the r15 experiment. The utilization of r18
+to r21 is the floorplan check's; earlier rows from r16 on give the sign-off's
+figure with taps. ``r18/`` holds the report excerpts of r18: hold buffers by
+class (and of r17's flow), power by group and unit, the north band, the IR hot
+spots, the timing summary and the worst paths. ``r21/`` holds the grid
+variants, the placed-design estimate and the same reports of r21.
+``signoff.csv`` holds the figures of the last recorded run, r21.
