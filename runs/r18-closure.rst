@@ -229,7 +229,7 @@ IR hot spots
 ------------
 
 Splitting the macro clock buffers took the worst nodes from 1.71% and 1.89%
-to 1.59% and 1.71% (``runs/vrob_ir.png``). VDD meets the aim of 1.6%; VSS
+to 1.59% and 1.71% (``runs/r18/vrob_ir.png``). VDD meets the aim of 1.6%; VSS
 misses it by 0.11 points. By the specification's rule the map has 9 hot spots
 on VDD and 13 on VSS (``runs/r18/ir_hotspots.txt``), all in the macro row
 between y = 10 and 40 um. The worst VSS window (10 to 20 um, 10 to 20 um) lies
