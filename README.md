@@ -18,9 +18,10 @@ M7.
 
 **Release 1.0** is the database of run r21, signed off with
 `signoff run signoff/vrob.toml --release` from commit a16961a: **SIGNOFF PASS**
-(30 checks pass, four have nothing to judge). Run r21 was an uninterrupted `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of 4001638, the commit that doubled the M8 and M9 mesh for
-IR drop. It built the design to GDS, applied the routed ECO and ran every
+(30 checks pass, four have nothing to judge). Later commits change documents,
+pictures and the run record only. Run r21 was an uninterrupted
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of 4001638, the commit
+that doubled the M8 and M9 mesh for IR drop. It built the design to GDS, applied the routed ECO and ran every
 sign-off check and project check. All passed except the sign-off's rebuilt
 check: the views committed with 4001638 had been written from run r18's
 database with only its grid rebuilt, and r21's global route differs from r18's
