@@ -2,9 +2,9 @@ VROB release 1.0
 ================
 
 Release 1.0 of the VROB, the element-group reorder and commit unit of one
-vector core, is the database of run r21, signed off with ``signoff run
-signoff/vrob.toml --release`` from commit a16961a (``SIGNOFF PASS``, 30 checks passed, four not applicable).
-It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
+vector core, is commit 94a77e3. Run r22 built it from a clean clone with
+``make signoff`` and signed it off with ``signoff run signoff/vrob.toml
+--release`` in the same checkout (``SIGNOFF PASS``, 30 checks passed, four not applicable). It is one flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz
 (1.111 ns) with eight register-file macros, full scan and a ring control port
 on its own clock. *VROB integration* tells you how to place, clock, reset,
 test and supply it.
@@ -53,13 +53,11 @@ Run these from the root of a clean checkout of the release commit:
    signoff run signoff/vrob.toml --release      # the release bars, nothing may be open
 
 ``make signoff`` runs at 6 threads, the count at which the committed views
-were built, and takes about 2.5 hours. It writes the views as well, and it fails when the sign-off fails or a project check fails.
-Only ``SIGNOFF PASS`` is sign-off, and the release run admits no open item.
-Its verdict and figures are in the record of run r21. That run built the
-release database with ``make signoff`` from a clean clone of 4001638 and
-failed only the rebuilt check, because the views committed with it had been
-written from an earlier database. The views were rewritten from r21's
-database before the release run.
+were built, and takes about 3.5 hours. It writes the views as well, and it
+fails when the sign-off fails or a project check fails. Only ``SIGNOFF PASS``
+is sign-off, and the release run admits no open item. Run r22 ran the
+first and the last of these on 94a77e3 (``runs/r22-release.rst``), and its database, views
+and figures equal those of run r21 (``runs/r21-release.rst``).
 
 Closed and open
 ---------------
@@ -71,10 +69,9 @@ GDS with the routed ECO, shift timing on all 8,640 scan flops, the IR map and
 hot spots, the IR aim of 1.6% on both rails, the hand-off views, the scan
 capture simulation, and the integration and power notes.
 
-Open: ``signoff/pending`` holds no row. No uninterrupted ``make signoff`` of
-the release commit has run to the end, the placed-design IR map is the
+Open: ``signoff/pending`` holds no row. The placed-design IR map is the
 project's own estimate, and the clock trunk has no non-default rule. The
-record of run r21 lists what was not run.
+records of runs r21 and r22 list what was not run.
 
 Known weaknesses
 ----------------

@@ -10,25 +10,23 @@ register-file macros, full scan and a ring control port on its own clock.
 
 <img src="runs/vrob_routed.png" alt="routed VROB" width="360">
 
-The picture shows the routed design of run r21: the eight register files in
-one row along the south edge, the logic above them, the signal wires on M2 to
-M7.
+The picture shows the routed design of run r21, which run r22 rebuilt
+exactly: the eight register files in one row along the south edge, the logic
+above them, the signal wires on M2 to M7.
 
 ## Status
 
-**Release 1.0** is the database of run r21, signed off with
-`signoff run signoff/vrob.toml --release` from commit a16961a: **SIGNOFF PASS**
-(30 checks pass, four have nothing to judge). Later commits change documents,
-pictures and the run record only. Run r21 was an uninterrupted
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of 4001638, the commit
-that doubled the M8 and M9 mesh for IR drop. It built the design to GDS, applied the routed ECO and ran every
-sign-off check and project check. All passed except the sign-off's rebuilt
-check: the views committed with 4001638 had been written from run r18's
-database with only its grid rebuilt, and r21's global route differs from r18's
-by 1 um of wire, which moves the clock table, the SDC reference pin and the
-Liberty port figures. The views were then rewritten from r21's database
-(422c87b) and the release run passed on that database. No uninterrupted
-`make signoff` of the release commit itself has run; it takes about 2.5 hours.
+**Release 1.0** is commit 94a77e3, built and signed off by run r22 from a
+clean clone at 6 threads: an uninterrupted `make signoff SIGNOFF_ARGS=--record`
+(3.5 hours) ended with **SIGNOFF PASS** (29 checks pass, five have nothing to
+judge) and every project check passing, and `signoff run signoff/vrob.toml
+--release` in the same checkout then ended with **SIGNOFF PASS** (30 checks pass, four have nothing to judge).
+Later commits change documents and the run record only. Run r22 repeated run
+r21 exactly: the nine views equal, the record and the project's reports
+unchanged (`runs/r22-release.rst`). Run r21 had built the same database from
+4001638, the commit that doubled the M8 and M9 mesh for IR drop, and failed
+only the rebuilt check, since the views committed with it came from run r18's
+database. The views were rewritten from r21's database in 422c87b.
 
 Run r20, an uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
 clone of 9a59bac (the grid before the change), ended with **SIGNOFF PASS**
@@ -37,26 +35,26 @@ and repeated run r18 exactly: the nine views equal, the record unchanged.
 
 The RTL is frozen (commit de4134a) and the outline with it: die
 195.102 x 99.9 um (19,491 um2, a goal of the locked limits), core
-190.782 x 95.58 um (18,235 um2). `runs/r21-release.rst` has the figures of the
-release build and the grid change, and `runs/r18-closure.rst` those of the
-shift timing and hold changes.
+190.782 x 95.58 um (18,235 um2). `runs/r22-release.rst` has the verdicts of
+the release runs, `runs/r21-release.rst` the figures of the grid change, and
+`runs/r18-closure.rst` those of the shift timing and hold changes.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| sustained commit rate, at least 8 groups per cycle | 8.0 | bench `+test=workload`, r21, 4001638 |
-| lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, r21, 4001638 |
-| two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, r21, 4001638 |
-| about 48,000 instances before scan, window depth 4 to 16 | 50,887 cells at depth 4 (46,810 logic cells, 8,640 flops) | sign-off size check, r21, 4001638 |
-| core_clk 1.111 ns, setup at SS with 5% OCV | +22.1 ps (func); shift +521.9 ps | sign-off, r21, 4001638 |
-| hold at every corner, 8 ps uncertainty | func SS +11.9, TT +9.5, FF +4.6 ps; shift FF +4.1 ps | sign-off and timing-report, r21, 4001638 |
-| scan shift at 100 MHz, eight chains | all 8,640 scan flops timed in both modes; 8 chains shift and capture | sign-off, timing-report, scan-shift-sim, scan-capture-sim, r21, 4001638 |
-| utilization about 54%, outline about 2:1 | 52.3% (floorplan check); outline 1.95:1 | check-floorplan, r21, 4001638 |
-| SLVT at most 32% of instances | 11.8% (6,531 of 55,443 cells) | check-floorplan, r21, 4001638 |
-| signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r21, 4001638 |
-| static IR drop within 3% at 1.25 times the power virus (2.4% at the virus); aim 1.6% | VDD 1.28%, VSS 1.22% at the virus (`+test=workload`) | sign-off ir, r21, 4001638 |
-| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r21, 4001638 |
-| no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r21, 4001638 |
-| coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r21, 4001638 |
+| sustained commit rate, at least 8 groups per cycle | 8.0 | bench `+test=workload`, r22, 94a77e3 |
+| lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, r22, 94a77e3 |
+| two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, r22, 94a77e3 |
+| about 48,000 instances before scan, window depth 4 to 16 | 50,887 cells at depth 4 (46,810 logic cells, 8,640 flops) | sign-off size check, r22, 94a77e3 |
+| core_clk 1.111 ns, setup at SS with 5% OCV | +22.1 ps (func); shift +521.9 ps | sign-off, r22, 94a77e3 |
+| hold at every corner, 8 ps uncertainty | func SS +11.9, TT +9.5, FF +4.6 ps; shift FF +4.1 ps | sign-off and timing-report, r22, 94a77e3 |
+| scan shift at 100 MHz, eight chains | all 8,640 scan flops timed in both modes; 8 chains shift and capture | sign-off, timing-report, scan-shift-sim, scan-capture-sim, r22, 94a77e3 |
+| utilization about 54%, outline about 2:1 | 52.3% (floorplan check); outline 1.95:1 | check-floorplan, r22, 94a77e3 |
+| SLVT at most 32% of instances | 11.8% (6,531 of 55,443 cells) | check-floorplan, r22, 94a77e3 |
+| signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r22, 94a77e3 |
+| static IR drop within 3% at 1.25 times the power virus (2.4% at the virus); aim 1.6% | VDD 1.28%, VSS 1.22% at the virus (`+test=workload`) | sign-off ir, r22, 94a77e3 |
+| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r22, 94a77e3 |
+| no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r22, 94a77e3 |
+| coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r22, 94a77e3 |
 
 Power in the workload run is 29.24 mW, of which 12.8 mW are the register
 files' estimates. The macros have no characterized power, so the sign-off
@@ -78,10 +76,6 @@ four-state simulation, the integration note (`doc/integration.rst`), the power
 and IR note (`doc/power.rst`) and the release note (`doc/release.rst`).
 
 Open:
-- No uninterrupted `make signoff` of the release commit has run. Run r21
-  built the release database from 4001638 and failed only the rebuilt check,
-  whose views were rewritten afterwards; run r20 passed uninterrupted on the
-  grid before the change.
 - The IR map of the placed design is an estimate of the project's
   (`make ir-placed`), since the sign-off's ir check needs routed parasitics.
   It leaves out the 5.7 mW of cells added after placement.
