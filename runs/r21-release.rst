@@ -124,5 +124,6 @@ Not done
 
 * No uninterrupted ``make signoff`` of a16961a or later has run. It would
   take about 2.5 hours, and the session's time did not allow it after r21.
+  Run r22 did it later (*r22-release*).
 * The channel M7 pairs were only tried on r18's database, not built.
 * The placed-design map is the project's own estimate, not the sign-off's.
