@@ -489,6 +489,7 @@ target                     what it does                                         
 ``make timing-report``     setup, hold, timed scan flops and worst paths, each mode    12 min
                            and corner in a session of its own
 ``make scan-capture-sim``  load, one capture and unload of every chain, 4 patterns     7 to 10 min
+                           that capture on ``core_clk`` and ``ring_clk`` in turn
 ``make reports``           hold buffers by class, power by group and unit, the north   5 min
                            band and the IR hot spots of the final database
 ``make ir-placed``         an IR estimate and map of the placed database with the      1 min

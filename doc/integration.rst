@@ -187,7 +187,10 @@ vertical stripe of the block, west to east, ordered leaf by leaf along the
 clock tree, and a ``BUFx2`` drives each ``scan_out``. No chain ends on the
 first stage of a synchronizer. ``views/vrob_scan_chains.txt`` gives the order
 and the polarity of every flop. Chain 7 shifts on ``ring_clk``, so your tester
-must clock both pins.
+must clock both pins. Capture on one clock per pattern, because the two
+domains are asynchronous in function. ``make scan-capture-sim`` captures on
+``core_clk`` and ``ring_clk`` in turn and checks that the flops of the other
+clock keep their loaded state.
 
 Pins
 ----

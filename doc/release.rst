@@ -84,8 +84,9 @@ Known weaknesses
   them.
 - Two mutants survive (*VROB testbench*), and the Murphi models are cut down
   (*VROB protocol models*).
-- The scan simulations use zero-delay cells, and the capture run pulses both
-  clocks together.
+- The scan simulations use zero-delay cells, and the release's capture run
+  pulsed both clocks together. A later commit captures on one clock per
+  pattern and was run on the release database (*r22-release*).
 - The clock trunk is routed at default spacing. A double-spacing rule
   (``VROB_CLOCK_NDR=1``) slowed detailed routing 2.7 times and is off.
 - The channels between the macro pairs have no M7 straps, and the worst

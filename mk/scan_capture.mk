@@ -1,6 +1,6 @@
 # Scan capture simulation
 
-# Set SCAN_FAULT to chain or capture to see the check fail
+# Set SCAN_FAULT to chain, capture or clock to see the check fail
 SCAN_FAULT ?=
 SCAN_SEED ?= 1
 SCAN_PATTERNS ?= 4

@@ -71,3 +71,33 @@ Not done
   equals r21's, whose estimate is in ``runs/r21/ir_placed.txt``.
 * The IR map that r22 drew equals ``runs/vrob_ir.png`` byte for byte. The
   layout pictures in ``runs/`` are r21's and were not redrawn.
+
+After the release: capture on one clock
+---------------------------------------
+
+The release's ``make scan-capture-sim`` pulsed ``core_clk`` and ``ring_clk``
+together at the capture edge. The commit after the release captures on one
+clock per pattern, in turn, and checks that every flop of the other clock
+unloads its loaded value. Its tracer finds each flop's clock by tracing the
+flop's clock pin to its port. ``SCAN_FAULT=clock`` moves the clock pin of one
+flop on each clock that reads the other clock's flops. All four runs took
+the release database of r22 (seed 1, 4 patterns, about 9 minutes each)::
+
+    pattern 0: captured on core_clk, 744 of 8556 core_clk flops and 0 of 84 ring_clk flops change
+    pattern 1: captured on ring_clk, 26 of 84 ring_clk flops and 0 of 8556 core_clk flops change
+    PASS, 4 patterns (2 on core_clk, 2 on ring_clk), 34560 bits compared, 0 mismatches
+
+==================  ========================================================
+``SCAN_FAULT``      result
+==================  ========================================================
+(none)              PASS, 0 of 34,560 bits wrong
+``chain``           FAIL, 7 of 8 chains, 4,169 bits wrong
+``capture``         FAIL, chain 3, 2 bits wrong in the two core_clk patterns
+``clock``           FAIL, chains 0 and 7, 5 bits wrong, a ring flop changing
+                    under core_clk in pattern 0 and a core flop under
+                    ring_clk in pattern 3
+==================  ========================================================
+
+The clock fault shows only where the moved flop's input differs from its
+loaded value, so another seed can miss one direction in four patterns. The
+shift still pulses both clocks, and the cells are still zero-delay.

@@ -28,10 +28,11 @@ for tool in openroad iverilog vvp; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 case "$fault" in
-    "" | chain | capture) ;;
-    *) fail "SCAN_FAULT is $fault, not chain or capture" ;;
+    "" | chain | capture | clock) ;;
+    *) fail "SCAN_FAULT is $fault, not chain, capture or clock" ;;
 esac
 [[ "$seed" =~ ^[0-9]+$ ]] || fail "SCAN_SEED is $seed, not a number"
+# Ask for two captures on each clock at least
 [[ "$patterns" =~ ^[0-9]+$ ]] && [ "$patterns" -ge 4 ] || fail "SCAN_PATTERNS is $patterns, at least 4 are needed"
 echo "scan capture: design $design${fault:+, $fault fault}"
 
@@ -85,6 +86,10 @@ status=${PIPESTATUS[0]}
 [ $status -eq 0 ] || fail "vvp stopped with status $status"
 grep -q "^scan capture: PASS" "$work/sim.log" || fail "see $work/sim.log"
 [ "$(grep -c "^scan capture: chain [0-7]: .*: pass$" "$work/sim.log")" -eq 8 ] || fail "not every chain reported a pass"
-[ "$(grep -c "^scan capture: pattern [0-9]*: 0 of [1-9][0-9]* unloaded bits wrong$" "$work/sim.log")" -eq "$patterns" ] \
-    || fail "not every pattern was unloaded"
+[ "$(grep -c "^scan capture: pattern [0-9]*: captured on core_clk, " "$work/sim.log")" -eq $(((patterns + 1) / 2)) ] \
+    && [ "$(grep -c "^scan capture: pattern [0-9]*: captured on ring_clk, " "$work/sim.log")" -eq $((patterns / 2)) ] \
+    || fail "the captures did not alternate between core_clk and ring_clk"
+unloaded="^scan capture: pattern [0-9]*: 0 of [1-9][0-9]* unloaded bits wrong, [1-9][0-9]* of [0-9]* [a-z]*_clk flops and 0 of [1-9][0-9]* [a-z]*_clk flops unloaded changed$"
+[ "$(grep -c "$unloaded" "$work/sim.log")" -eq "$patterns" ] \
+    || fail "not every pattern was unloaded with a change on its own clock only"
 echo "scan capture: done in $((SECONDS - start)) s"

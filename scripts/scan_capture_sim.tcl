@@ -62,6 +62,7 @@ puts $handle "// $generator"
 puts $handle "task load_tables;"
 puts $handle "    begin"
 set start 0
+set domain_flops {}
 foreach traced $chains {
     set chain [dict get $traced chain]
     set flops [dict get $traced flops]
@@ -72,16 +73,34 @@ foreach traced $chains {
     foreach item $flops {
         set parity "[expr {[lindex $item 1] ^ 1}]$parity"
     }
+
+    # Trace each flop's own clock pin to its port, 1 for ring_clk
+    set domain ""
+    foreach item $flops {
+        set root [::scan_chains::clock_root [[$block findInst [lindex $item 0]] findITerm CLK]]
+        if {$root ni {core_clk ring_clk}} {
+            fail "the clock pin of [lindex $item 0] traces to $root, not to core_clk or ring_clk"
+        }
+        set domain "[expr {$root eq "ring_clk"}]$domain"
+        dict incr domain_flops $root
+    }
     puts $handle "        chain_start\[$chain\] = $start;"
     puts $handle "        chain_length\[$chain\] = $length;"
     puts $handle "        chain_invert\[$chain\] = 1'b[dict get $traced inverting];"
     puts $handle "        chain_clock\[$chain\] = \"[dict get $traced clock]\";"
     puts $handle "        flop_parity\[$start +: $length\] = ${length}'b$parity;"
+    puts $handle "        flop_on_ring\[$start +: $length\] = ${length}'b$domain;"
     incr start $length
 }
 puts $handle "    end"
 puts $handle "endtask"
 close $handle
+foreach clock {core_clk ring_clk} {
+    if {![dict exists $domain_flops $clock]} {
+        fail "no scan flop is clocked from $clock"
+    }
+    puts "scan capture: [dict get $domain_flops $clock] flops clocked from $clock"
+}
 
 # Write both instances with every port on a vector
 # The clocks, scan_en and scan_in are driven apart, all other inputs share one random vector.
@@ -316,6 +335,60 @@ if {$fault eq "capture"} {
     $term disconnect
     $term connect $source
     puts "scan capture: fault, D of chain $victim_chain position $victim_position ([$victim getName]) moved before its inverter"
+}
+
+# First flop on a clock whose D reads a flop on another clock within two gates
+proc crossing_receiver {block chains taken clock} {
+    foreach traced $chains {
+        if {[dict get $traced clock] ne $clock} continue
+        set position 0
+        foreach item [dict get $traced flops] {
+            incr position
+            set inst [$block findInst [lindex $item 0]]
+            set queue [list [[$inst findITerm D] getNet] 0]
+            set seen {}
+            while {[llength $queue] > 0} {
+                set queue [lassign $queue net depth]
+                if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+                dict set seen [$net getId] 1
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set gate [$driver getInst]
+                    if {[dict exists $taken [$gate getName]]} {
+                        set source [lindex $chains [dict get $taken [$gate getName]]]
+                        if {[dict get $source clock] ne $clock} {
+                            return [list $inst [dict get $traced chain] $position]
+                        }
+                        continue
+                    }
+                    if {$depth >= 2} continue
+                    foreach term [$gate getITerms] {
+                        if {[$term isInputSignal]} {
+                            lappend queue [$term getNet] [expr {$depth + 1}]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Move the clock pin of the first crossing receiver on each clock onto the other clock port
+# The flop still shifts, because the shift pulses both clocks, so only a
+# capture on one clock can show it.
+if {$fault eq "clock"} {
+    foreach {clock other} {ring_clk core_clk core_clk ring_clk} {
+        set found [crossing_receiver $block $chains $taken $clock]
+        if {$found eq ""} {
+            fail "no flop on $clock reads a flop on $other"
+        }
+        lassign $found victim chain position
+        set term [$victim findITerm CLK]
+        $term disconnect
+        $term connect [[$block findBTerm $other] getNet]
+        puts "scan capture: fault, CLK of chain $chain position $position ([$victim getName]) moved from $clock to $other"
+    }
 }
 
 # Write the netlist under test

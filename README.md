@@ -17,16 +17,18 @@ above them, the signal wires on M2 to M7.
 ## Status
 
 **Release 1.0** is commit 94a77e3, built and signed off by run r22 from a
-clean clone at 6 threads: an uninterrupted `make signoff SIGNOFF_ARGS=--record`
-(3.5 hours) ended with **SIGNOFF PASS** (29 checks pass, five have nothing to
-judge) and every project check passing, and `signoff run signoff/vrob.toml
---release` in the same checkout then ended with **SIGNOFF PASS** (30 checks pass, four have nothing to judge).
-Later commits change documents and the run record only. Run r22 repeated run
-r21 exactly: the nine views equal, the record and the project's reports
-unchanged (`runs/r22-release.rst`). Run r21 had built the same database from
-4001638, the commit that doubled the M8 and M9 mesh for IR drop, and failed
-only the rebuilt check, since the views committed with it came from run r18's
-database. The views were rewritten from r21's database in 422c87b.
+clean clone at 6 threads: an uninterrupted `make signoff
+SIGNOFF_ARGS=--record` (3.5 hours) ended with **SIGNOFF PASS** (29 checks
+pass, five have nothing to judge) and every project check passing, and
+`signoff run signoff/vrob.toml --release` in the same checkout then ended with
+**SIGNOFF PASS** (30 checks pass, four have nothing to judge). Later commits
+change documents, the run record and the scan capture simulation, which was
+run again on the release database. Run r22 repeated run r21 exactly: the nine
+views equal, the record and the project's reports unchanged
+(`runs/r22-release.rst`). Run r21 had built the same database from 4001638,
+the commit that doubled the M8 and M9 mesh for IR drop, and failed only the
+rebuilt check, since the views committed with it came from run r18's database.
+The views were rewritten from r21's database in 422c87b.
 
 Run r20, an uninterrupted `make signoff SIGNOFF_ARGS=--record` from a clean
 clone of 9a59bac (the grid before the change), ended with **SIGNOFF PASS**
@@ -88,8 +90,8 @@ Open:
 
 Known weaknesses: two mutants survive (doc/testbench.rst gives why no legal
 input shows them), the Murphi models are cut down (doc/models.rst), the scan
-simulations use zero-delay cells and the capture run pulses both clocks
-together, the DRC deck runs on 40 of the die's 200 windows as the sign-off
+simulations use zero-delay cells (the capture run pulses one clock per pattern
+since a commit after the release), the DRC deck runs on 40 of the die's 200 windows as the sign-off
 samples them, the LEF abstract blocks every layer over the whole block, the
 channels between the macro pairs have no M7 straps, and the drop is analysed
 statically only.
