@@ -82,6 +82,152 @@ The activity has no glitches, because the sign-off does not count them. The
 logic's power is low by the glitch share, which was not measured. Power and IR
 drop are therefore estimates, and the sign-off notes both.
 
+Where the power goes
+--------------------
+
+The sign-off's activity comes from ``+test=workload``, the power virus. Every
+lane reports a group in every cycle to one even and one odd entry, dispatch
+and release run at full rate, and every macro is read in every cycle, so the
+units switch about as often as the design allows. A saving measured under it
+is a saving at the worst-case current, for which the static IR drop and the
+supply are sized. It says less about a typical run, in which most entries
+and lanes sit idle for many cycles. Logic and data-pin power then fall, while
+an ungated clock toggles in every cycle whatever the data do and takes a
+larger share. A change that stops idle clocks is therefore likely to gain at
+least as much under a typical activity, while a change that trims data
+toggles gains less. For example, 1 mW is 6.1% of the block's own power under
+the virus and 8.8% under the long test below. You should judge a change
+under both.
+
+``make power-report`` writes, besides the group and unit tables above, three
+more tables on the same database, parasitics and activity:
+
+- the clock-pin power of the flops by unit, and of every register group
+  whose flops no clock gate stops, sorted by that power;
+- the clock network by level of the tree;
+- the hold, port and repair buffers.
+
+A register group is the flops of one RTL register, named without the bit
+index and with every generate index written as ``[*]``, so that the 128
+entries of ``alloc/status[*].lowest`` form one group. A flop is gated when the
+trace from its CLK pin back to the clock port passes an ICG. OpenSTA does not
+split an instance's internal power by pin, so the report sets every other pin
+of each flop to no toggles, with its duty kept, and takes what remains as the
+clock-pin power. The CLK pin's energy in the Liberty depends on the state of
+the other pins, which the kept duty still weights as before. A group holds its
+value when a flop's own QN net lies in the fan-in of its D pin within three
+logic cells, buffers and inverters not counted. The report also marks the
+flops that synthesis mapped from a register with an enable (a ``$_SDFFE_``
+style name), because the fan-in test also marks counters.
+
+``make power-report-bench`` makes the same report under a bench activity of
+the project's own, ``+test=long`` by default (``POWER_TEST``). It simulates the
+final netlist with the locked testbench in Verilator, with the kit's cell
+models from ``make sim-cells``, traces the design's nets to a SAIF file, turns
+the toggles into net activities (``scripts/power_saif.py``) and gives each
+pin the activity of its net. The simulation has zero delay, so it has no
+glitches, and logic power is low by the glitch share, as in the sign-off. The
+report fails when the activity covers less than 95% of the pins, when a line
+of the activity cannot be read, or when an input is missing. These figures are
+the project's own, not the sign-off's, and every table of such a report says
+so in its title. The long test runs 9,377 core cycles (10.4 us): 400 cycles
+of warm-up and 2,048 measured cycles of 64-group instructions on all lanes,
+then 4,500 cycles of mixed lengths, random lanes and faults, then the drain.
+On the netlist it passed at 8.000 groups a cycle, with a worst report to
+release of 5 cycles.
+
+Register clock pins
+~~~~~~~~~~~~~~~~~~~
+
+On run r22's release database, the flops draw as follows. The block's own
+power is the total less the macro estimates, 16.36 mW under the virus and
+11.42 mW under the long test (the project's own figure). These are the
+baseline of release 1.1, and the whole reports are committed as
+``runs/r22/power_workload.txt`` and ``runs/r22/power_long.txt``.
+
+=======================  =====  ==============  ==============  ==============
+flops                    count  clock pin,      registers,      clock pin,
+                                virus (mW)      virus (mW)      long test (mW)
+=======================  =====  ==============  ==============  ==============
+ungated, 124 groups      3,127  3.387           3.921           3.321
+gated, 23 groups         5,513  0.573           1.332           0.350
+all                      8,640  3.960           5.254           3.671
+=======================  =====  ==============  ==============  ==============
+
+The ungated flops are a third of the flops but draw 86% of the clock-pin
+power, because a gated flop's clock stops while its entry is idle. The
+largest ungated groups hold their value through a feedback mux and rarely
+change, which makes them the candidates for gating:
+
+===============================  =====  =========  ==========  =========  =====
+group                            flops  clock pin  Q toggles,  clock pin  holds
+                                        virus      virus       long test
+===============================  =====  =========  ==========  =========  =====
+``alloc/status[*].lowest``       896    1.011      0.0%        1.011      yes
+``link[*].buffer/skid_first``    272    0.307      0.0%        0.282      yes
+``link[*].buffer/skid_second``   272    0.307      0.0%        0.282      yes
+``link[*].buffer/input_report``  272    0.285      35.5%       0.281      no
+``window/refill/bank[*]``        128    0.145      0.0%        0.144      yes
+``.flight_done``
+``window/refill/bank[*]``        128    0.145      0.0%        0.144      yes
+``.flight_fault``
+``alloc/status[*].fresh``        128    0.144      1.5%        0.135      yes
+``alloc/status[*]``              128    0.142      1.5%        0.143      yes
+``.tag_zero_sent``
+===============================  =====  =========  ==========  =========  =====
+
+Clock-pin power is in mW, and Q toggles is the share of cycles in which a
+flop's output changes. The lane input register (``input_report``) loads in
+every cycle and has no hold path, so a gate would not stop its clock under the
+virus. The full list is in the report.
+
+Clock tree by level
+~~~~~~~~~~~~~~~~~~~
+
+Each clock network cell is placed by the net that it drives. Leaves drive a
+flop's CLK pin, branches drive a leaf cell or an ICG, and the trunk is the rest
+from the port down. Cells below an ICG are counted apart. In mW, on run r22's
+database:
+
+================================  =====  ========  =========  =========
+level                             cells  virus     of which   long test
+                                                   switching
+================================  =====  ========  =========  =========
+trunk                             87     0.295     0.162      0.273
+branches                          329    1.119     0.545      1.031
+leaves                            970    3.070     1.324      2.861
+macro drivers                     16     0.270     0.187      0.270
+clock gates (ICG)                 139    0.057     0.003      0.052
+dummy loads (``clkload``)         667    0.150     0.000      0.147
+clock network                     2,208  4.960     2.221      4.633
+================================  =====  ========  =========  =========
+
+The leaves above the gates (282 cells) draw 2.547 mW of the leaves' 3.070 mW
+under the virus. The clock network's power hardly changes between the two
+activities, because only the 999 buffers below the gates and the 139 ICGs
+see the enables.
+
+Inserted buffers
+~~~~~~~~~~~~~~~~
+
+Buffers count by their instance name wherever they stand, hold buffers as
+``hold<number>``, port buffers as ``input<number>`` and ``output<number>``, and
+repair buffers as the numbered ``place``, ``load_slew``, ``rebuffer`` and
+``wire`` cells. The share is of the block's own power.
+
+==================  =====  ==========  ======  ================
+buffers             cells  virus (mW)  share   long test (mW)
+==================  =====  ==========  ======  ================
+hold                3,667  0.762       4.7%    0.335 (2.9%)
+port                684    0.241       1.5%    0.091 (0.8%)
+repair              1,845  1.724       10.5%   0.675 (5.9%)
+==================  =====  ==========  ======  ================
+
+Of the hold buffers, 1,173 stand inside a unit and are counted there in the
+unit table, which is why its hold row shows only the 2,494 others. Most of
+the repair buffers' power is the switching of the long nets that they drive,
+so it belongs to those nets rather than to the buffers.
+
 Bumps and grid
 --------------
 

@@ -26,20 +26,23 @@ hold-classes:
 
 # Power at the typical corner in the workload activity, as the sign-off takes it
 # POWER_SPEF=global estimates the wires from the database's global routes, for a design that is not yet extracted.
+# POWER_LABEL names a report of another activity, for example long for make power-report-bench.
 POWER_ODB ?= $(FINAL_RESULTS)/6_final.odb
 POWER_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 POWER_ACTIVITY ?= build/signoff/vrob/activity/activity.tcl
 POWER_SCOPE ?= vrob_tb/dut
-POWER_NAME = $(notdir $(patsubst %/,%,$(dir $(abspath $(POWER_ODB)))))_$(basename $(notdir $(POWER_ODB)))
+POWER_LABEL ?=
+POWER_NAME = $(notdir $(patsubst %/,%,$(dir $(abspath $(POWER_ODB)))))_$(basename $(notdir $(POWER_ODB)))$(if $(POWER_LABEL),_$(POWER_LABEL))
 
 power-report: macro-libs
 	@test -f "$(POWER_ODB)" || { echo "power-report: FAIL, no database $(POWER_ODB)"; exit 1; }
 	@test "$(POWER_SPEF)" = global || test -f "$(POWER_SPEF)" || { echo "power-report: FAIL, no parasitics $(POWER_SPEF)"; exit 1; }
 	@test -f "$(POWER_ACTIVITY)" || { echo "power-report: FAIL, no activity $(POWER_ACTIVITY); run the sign-off or give POWER_ACTIVITY"; exit 1; }
 	@mkdir -p $(REPORT_OUT)
-	rm -f $(REPORT_OUT)/power_$(POWER_NAME).txt
+	rm -f $(addprefix $(REPORT_OUT)/power_$(POWER_NAME),.txt _ungated.txt)
 	set -o pipefail; POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) \
 		POWER_LIMITS=signoff/vrob.limits.toml POWER_MACRO_LIBS='$(MACRO_NAMES:%=build/macros/%.lib)' \
-		POWER_REPORT=$(REPORT_OUT)/power_$(POWER_NAME).txt VROB_HOME=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		POWER_REPORT=$(REPORT_OUT)/power_$(POWER_NAME).txt POWER_UNGATED=$(REPORT_OUT)/power_$(POWER_NAME)_ungated.txt \
+		VROB_HOME=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -exit -threads $(REPORT_THREADS) scripts/power_report.tcl 2>&1 | tee $(REPORT_OUT)/power_$(POWER_NAME).log
 	@! grep -q '^\[ERROR\|^Error' $(REPORT_OUT)/power_$(POWER_NAME).log || { echo "power-report: FAIL, OpenROAD errors in power_$(POWER_NAME).log"; exit 1; }
