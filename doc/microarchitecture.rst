@@ -348,9 +348,30 @@ window slot rows and fields       slot loads, or a report to an entry in    146
 refill queue row                  row fills, or a report to its entry       153
 coalescer write stage             an entry was picked                       177
 per-entry dispatch fields         dispatch to the entry, or reset           30
+fault and release flags of        dispatch, reset, a fault record or a      64
+eight entries                     tag release to one of the eight
+lane skid first row               pop, or a push into the empty buffer      34
+lane skid second row              a report arriving behind one held report  34
+refill read in flight             a read issued to the bank                 154
+precise report fields             the report is presented                   96
 ================================  ========================================  =====
 
-The test enable of every gate is ``scan_en``.
+The test enable of every gate is ``scan_en``. The last five groups were
+gated for power, because they hold their value in most cycles of the power
+virus (``+test=workload``). Registers that load in every cycle of it stay
+ungated.
+
+The fault and release flags share one gate among eight entries (the entry
+number's upper four bits), which keeps the gate count and the clock tree
+small, so the gate opens for any event of the eight. Its enable also takes
+any fault record before the compare with the entry's lowest recorded group,
+because that compare lies on the slowest path of the block. The fresh flag
+stays ungated, because its clear comes late in the cycle from the lane pick
+and would miss the gate's setup. The first skid row and the read in flight
+load exactly when their gate opens, which takes the late ``report_take`` off
+the rows' data inputs. The second skid row loads on every report that
+arrives behind one held report, taken or not, because it is read only once a
+second report is held.
 
 Size
 ----

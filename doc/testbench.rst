@@ -216,11 +216,14 @@ Mutants
 -------
 
 The sign-off mutation check draws 50 mutants from the RTL and runs the twelve
-runs on each. With the current bench, 48 are caught and two survive (the first
-two below). The third is proved harmless and replaced when its proof finishes
-within the time limit, and survives when it does not. None of the three
-changes an output under the inputs that the specification allows, so no test
-can catch them:
+runs on each. On the RTL of release 1.0, 48 were caught and two survived (the
+first two below), and the third was proved harmless and replaced when its
+proof finished within the time limit. The clock gates added for release 1.1
+move the draw. On that RTL, the check run with ``--only coverage,mutants``
+caught 47, replaced three that a proof showed to change no output (two gate
+enables stuck at 1 and one test enable inverted), and left all three below as
+survivors. None of the three changes an output under the inputs that the
+specification allows, so no test can catch them:
 
 =============================  ====================================  ==============================================
 place                          change                                reason

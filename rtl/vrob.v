@@ -113,6 +113,7 @@ module vrob #(
     wire [127:0]  write_done;
     wire [127:0]  write_fault;
     wire          record_write_enable;
+    wire          record_candidate;
     wire [6:0]    record_write_entry;
     wire [63:0]   record_write_data;
     wire [5:0]    lowest_write_group;
@@ -176,6 +177,7 @@ module vrob #(
                 .clk          (core_clk),
                 .reset        (core_reset),
                 .flush        (flush),
+                .scan_enable  (scan_en),
                 .pin_valid    (lane_valid[lane]),
                 .pin_ready    (lane_ready[lane]),
                 .pin_entry    (lane_entry[7*lane +: 7]),
@@ -209,6 +211,7 @@ module vrob #(
         .write_done          (write_done),
         .write_fault         (write_fault),
         .record_write_enable (record_write_enable),
+        .record_candidate    (record_candidate),
         .record_write_entry  (record_write_entry),
         .record_write_data   (record_write_data),
         .lowest_write_group  (lowest_write_group)
@@ -272,6 +275,7 @@ module vrob #(
         .fresh_clear_valid       (fresh_clear_valid),
         .fresh_clear_entry       (fresh_clear_entry),
         .lowest_write_enable     (record_write_enable),
+        .lowest_candidate        (record_candidate),
         .lowest_write_entry      (record_write_entry),
         .lowest_write_group      (lowest_write_group),
         .sent_valid              (sent_valid),
@@ -408,6 +412,7 @@ module vrob #(
     vrob_precise precise (
         .clk                    (core_clk),
         .reset                  (core_reset),
+        .scan_enable            (scan_en),
         .head                   (head),
         .stop                   (stop),
         .stop_group_zero        (stop_group_zero),

@@ -26,6 +26,7 @@ module vrob_alloc (
     input  wire [1:0]    fresh_clear_valid,
     input  wire [13:0]   fresh_clear_entry,
     input  wire          lowest_write_enable,
+    input  wire          lowest_candidate,
     input  wire [6:0]    lowest_write_entry,
     input  wire [5:0]    lowest_write_group,
     input  wire [3:0]    sent_valid,
@@ -162,6 +163,37 @@ module vrob_alloc (
     assign old_tag_write_data = stage_old_tags;
     assign tag_count_write_data = stage_tag_count;
 
+    // Gate the fault and release flags of eight entries unless one of their events can reach them
+    // The enable takes the fault record before its compare with the lowest
+    // group, because that compare is on the slowest path. The fresh flags
+    // stay on the ungated clock, because their clear comes from the lane
+    // pick late in the cycle.
+    wire [15:0] status_clk;
+
+    genvar block;
+
+    generate
+        for (block = 0; block < 16; block = block + 1) begin : status_block
+            wire dispatched;
+            wire recorded;
+            wire released;
+
+            assign dispatched = stage_valid & (stage_entry[6:3] == block);
+            assign recorded = lowest_candidate & (lowest_write_entry[6:3] == block);
+            assign released = (sent_valid[0] & (sent_entry[6:3] == block))
+                            | (sent_valid[1] & (sent_entry[13:10] == block))
+                            | (sent_valid[2] & (sent_entry[20:17] == block))
+                            | (sent_valid[3] & (sent_entry[27:24] == block));
+
+            vrob_clock_gate status_gate (
+                .clk         (clk),
+                .enable      (dispatched | reset | recorded | released),
+                .test_enable (scan_enable),
+                .gated_clk   (status_clk[block])
+            );
+        end
+    endgenerate
+
     // Per-entry status
     generate
         for (entry = 0; entry < 128; entry = entry + 1) begin : status
@@ -217,16 +249,21 @@ module vrob_alloc (
             always @(posedge clk) begin
                 if (reset) begin
                     fresh <= 1'b0;
+                end else if (write) begin
+                    fresh <= 1'b1;
+                end else if (clear_fresh) begin
+                    fresh <= 1'b0;
+                end
+            end
+
+            always @(posedge status_clk[entry / 8]) begin
+                if (reset) begin
                     lowest <= NO_FAULT;
                     tag_zero_sent <= 1'b0;
                 end else if (write) begin
-                    fresh <= 1'b1;
                     lowest <= NO_FAULT;
                     tag_zero_sent <= 1'b0;
                 end else begin
-                    if (clear_fresh) begin
-                        fresh <= 1'b0;
-                    end
                     if (lower) begin
                         lowest <= {1'b0, lowest_write_group};
                     end

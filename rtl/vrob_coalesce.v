@@ -22,6 +22,7 @@ module vrob_coalesce (
     output wire [127:0]  write_fault,
 
     output wire          record_write_enable,
+    output wire          record_candidate,
     output wire [6:0]    record_write_entry,
     output wire [63:0]   record_write_data,
     output wire [5:0]    lowest_write_group
@@ -265,6 +266,7 @@ module vrob_coalesce (
 
     assign lowest_now = entry_lowest[7*stage_fault_entry +: 7];
     assign record_write_enable = stage_fault & ~flush & ({1'b0, stage_fault_group} < lowest_now);
+    assign record_candidate = stage_fault & ~flush;
     assign record_write_entry = stage_fault_entry;
     assign record_write_data = {44'd0, stage_fault_element, stage_fault_cause};
     assign lowest_write_group = stage_fault_group;

@@ -4,6 +4,7 @@ module vrob_lane_buffer (
     input  wire        clk,
     input  wire        reset,
     input  wire        flush,
+    input  wire        scan_enable,
 
     input  wire        pin_valid,
     output wire        pin_ready,
@@ -70,18 +71,39 @@ module vrob_lane_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (pop) begin
-            skid_first <= (skid_count == 2'd2) ? skid_second : input_report;
-        end else if (push & (skid_count == 2'd0)) begin
-            skid_first <= input_report;
-        end
+    // Gate each skid row on its load
+    // The first row loads on a pop, or on a push into the empty buffer, with
+    // the late report_take as the last select. The second row loads on every
+    // report that arrives behind one held report, taken or not, because it is
+    // read only once a second report is held.
+    wire first_load;
+    wire second_load;
+    wire first_clk;
+    wire second_clk;
+
+    assign first_load = report_take ? (skid_count != 2'd0) : (input_live & (skid_count == 2'd0));
+    assign second_load = input_live & (skid_count == 2'd1);
+
+    vrob_clock_gate first_gate (
+        .clk         (clk),
+        .enable      (first_load),
+        .test_enable (scan_enable),
+        .gated_clk   (first_clk)
+    );
+
+    vrob_clock_gate second_gate (
+        .clk         (clk),
+        .enable      (second_load),
+        .test_enable (scan_enable),
+        .gated_clk   (second_clk)
+    );
+
+    always @(posedge first_clk) begin
+        skid_first <= (skid_count == 2'd2) ? skid_second : input_report;
     end
 
-    always @(posedge clk) begin
-        if (push & (skid_count == 2'd1) & ~pop) begin
-            skid_second <= input_report;
-        end
+    always @(posedge second_clk) begin
+        skid_second <= input_report;
     end
 
     // Accept only into an empty buffer, because the report taken in the

@@ -3,6 +3,7 @@
 module vrob_precise (
     input  wire        clk,
     input  wire        reset,
+    input  wire        scan_enable,
 
     input  wire [7:0]  head,
     input  wire        stop,
@@ -75,15 +76,23 @@ module vrob_precise (
         end
     end
 
-    always @(posedge clk) begin
-        if (present) begin
-            scalar_entry <= head[6:0];
-            scalar_pc <= payload_low_read_data[47:0];
-            scalar_vtype <= payload_low_read_data[55:48];
-            scalar_vl <= payload_high_read_data[12:0];
-            scalar_vstart <= vstart;
-            scalar_cause <= record_read_data[7:0];
-        end
+    // Gate the report fields on the capture
+    wire report_clk;
+
+    vrob_clock_gate report_gate (
+        .clk         (clk),
+        .enable      (present),
+        .test_enable (scan_enable),
+        .gated_clk   (report_clk)
+    );
+
+    always @(posedge report_clk) begin
+        scalar_entry <= head[6:0];
+        scalar_pc <= payload_low_read_data[47:0];
+        scalar_vtype <= payload_low_read_data[55:48];
+        scalar_vl <= payload_high_read_data[12:0];
+        scalar_vstart <= vstart;
+        scalar_cause <= record_read_data[7:0];
     end
 
     // Register the flush

@@ -161,18 +161,26 @@ module vrob_refill #(
                 assign bank_dest[8*row +: 8] = entry_dest[8*(2*row+parity) +: 8];
             end
 
+            // Gate the read in flight on its issue
+            wire flight_clk;
+
+            vrob_clock_gate flight_gate (
+                .clk         (clk),
+                .enable      (issue),
+                .test_enable (scan_enable),
+                .gated_clk   (flight_clk)
+            );
+
             // A read of a fresh row, or of a row whose whole-row write is at
             // the same edge, returns stale data and is replaced by zeros.
-            always @(posedge clk) begin
-                if (issue) begin
-                    flight_entry <= issue_entry;
-                    flight_zero <= bank_fresh[issue_row] | (issue_hit & write_whole[parity]);
-                    flight_done <= issue_hit ? this_write_done : 64'd0;
-                    flight_fault <= issue_hit ? this_write_fault : 64'd0;
-                    flight_groups <= bank_groups[7*issue_row +: 7];
-                    flight_class <= bank_class[3*issue_row +: 3];
-                    flight_dest <= bank_dest[8*issue_row +: 8];
-                end
+            always @(posedge flight_clk) begin
+                flight_entry <= issue_entry;
+                flight_zero <= bank_fresh[issue_row] | (issue_hit & write_whole[parity]);
+                flight_done <= issue_hit ? this_write_done : 64'd0;
+                flight_fault <= issue_hit ? this_write_fault : 64'd0;
+                flight_groups <= bank_groups[7*issue_row +: 7];
+                flight_class <= bank_class[3*issue_row +: 3];
+                flight_dest <= bank_dest[8*issue_row +: 8];
             end
 
             // Arriving row with both bypasses
