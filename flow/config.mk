@@ -77,6 +77,14 @@ export POST_CTS_TCL = $(VROB_FLOW)/cts_repair.tcl
 # The trunk rule (flow/clock_ndr.tcl) is off: with double spacing on the 557 trunk nets, detailed routing took
 # 16.5 min to reach 40% of its first pass against 6 min without, at 13.7 GB against 7.1 GB.
 export VROB_CLOCK_NDR ?= 0
+# Clock each macro one tree level above the flops' leaves, which covers most of the 50 ps of hold that every macro
+# input needs while the inputs keep over 150 ps of setup at SS.
+export VROB_MACRO_CLOCK_LEVELS ?= 1
+# Order the scan chains by the early clock arrival and the derated tree below the net that two leaves share.
+export VROB_RESTITCH_TREE ?= 1
+# Moving the port registers onto buffers one level up (flow/port_clock.tcl) saved 121 hold buffers at the tree step
+# on the release placement but added 173 more at global route, so it is off.
+export VROB_PORT_CLOCK ?= 0
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
 export HOLD_SLACK_MARGIN = 5

@@ -49,10 +49,13 @@ if {![dict size $leaves]} {
 }
 
 # Hang each macro on the register tree
-# A macro clock pin loads 25 fF, as much as a whole leaf of flops, so each pin gets its own BUFx12 beside the nearest
-# ungated leaf buffer's input net, and is clocked level with the flops. The buffers stand apart down the channel, the
-# two macros that face each other across it at staggered heights, because side by side they made the worst drop of
-# run r17 on both rails.
+# A macro clock pin loads 25 fF, as much as a whole leaf of flops, so each pin gets its own BUFx12. It is fed from the
+# net that drives the nearest ungated leaf buffer's parent, one stage above the flops' leaf buffers, so the macro is
+# clocked a stage early. Every macro input needs 50 ps of hold, which the early clock covers in part, while the
+# inputs keep over 150 ps of setup at SS. VROB_MACRO_CLOCK_LEVELS=0 clocks the macros level with the flops. The
+# buffers stand apart down the channel, the two macros that face each other across it at staggered heights, because
+# side by side they made the worst drop of run r17 on both rails.
+set macro_levels $::env(VROB_MACRO_CLOCK_LEVELS)
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set lines {}
 foreach inst [$block getInsts] {
@@ -70,6 +73,11 @@ foreach inst [$block getInsts] {
     }
     set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
+    for {set level 0} {$level < $macro_levels} {incr level} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
 
     # Pick the channel side and the heights below the pins
     set box [$inst getBBox]
@@ -110,6 +118,17 @@ set ::clock_tree_built 1
 source $::env(VROB_FLOW)/vrob_func.sdc
 estimate_parasitics -placement
 lappend report {*}[vrob_slack_lines "after tree"]
+
+# Clock the port registers one level early
+if {$::env(VROB_PORT_CLOCK)} {
+    source $::env(VROB_FLOW)/port_clock.tcl
+    lappend report $port_clock_line
+    detailed_placement
+    global_connect
+    source $::env(VROB_FLOW)/vrob_func.sdc
+    estimate_parasitics -placement
+    lappend report {*}[vrob_slack_lines "port clocks"]
+}
 
 # Restitch the scan chains along the tree
 source $::env(VROB_FLOW)/scan_restitch.tcl

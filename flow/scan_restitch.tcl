@@ -3,6 +3,50 @@
 namespace eval ::vrob_restitch {
     # Cost of one picosecond of later clock at the next leaf, in micrometres of stitching
     variable latency_weight 2.0
+    # Early and late derate of the constraints, charged on the clock path below the point that two leaves share
+    variable derate 0.05
+    variable paths {}
+
+    # Nets from a clock leaf up to its port, each with the early arrival at its driver's output
+    proc tree_path {net} {
+        variable paths
+        set leaf [$net getName]
+        if {[dict exists $paths $leaf]} {
+            return [dict get $paths $leaf]
+        }
+        set path {}
+        while {$net ne "NULL" && [llength $path] < 32} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_min_rise]
+            lappend path [list [$net getName] $arrival]
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        dict set paths $leaf $path
+        return $path
+    }
+
+    # Hold that a hop from one leaf to another needs beyond a hop within a leaf, in ps
+    # The capture clock is late and the launch clock early on the part of the tree below the net they share.
+    proc hold_need {from from_arrival to to_arrival} {
+        variable paths
+        variable derate
+        set shared 0.0
+        set names [lmap item [dict get $paths $from] {lindex $item 0}]
+        foreach item [dict get $paths $to] {
+            if {[lindex $item 0] in $names} {
+                set shared [lindex $item 1]
+                break
+            }
+        }
+        return [expr {$to_arrival - $from_arrival + $derate * ($to_arrival + $from_arrival - 2.0 * $shared)}]
+    }
 
     proc location {inst} {
         set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -99,6 +143,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Read each flop's clock arrival and leaf net
+# The early arrival is that of the fast corner, where the scan hops need hold buffers.
+set tree_cost $::env(VROB_RESTITCH_TREE)
 set latency {}
 foreach flops [lmap item [dict values $chains] {lindex $item 1}] {
     foreach flop $flops {
@@ -108,13 +154,15 @@ foreach flops [lmap item [dict values $chains] {lindex $item 1}] {
         if {$early eq "" || $late eq ""} {
             utl::error FLW 965 "[$flop getName]/CLK has no clock arrival"
         }
-        dict set latency [$flop getName] [expr {($early + $late) / 2.0}]
+        dict set latency [$flop getName] [expr {$tree_cost ? $early : ($early + $late) / 2.0}]
+        ::vrob_restitch::tree_path [[$flop findITerm CLK] getNet]
     }
 }
 
 # Order each chain leaf by leaf
 # Consecutive flops on one leaf see almost no skew. Between leaves the next is the nearest one, charged for any later
-# clock, because a capture clock that arrives after the launch clock is what the hold buffers were paying for.
+# clock, because a capture clock that arrives after the launch clock is what the hold buffers were paying for. The
+# derates count too, so a leaf that branches off high in the tree costs more than a sibling of the same latency.
 dict for {chain item} $chains {
     lassign $item head_net flops out_buffer
     set groups {}
@@ -140,6 +188,7 @@ dict for {chain item} $chains {
 
     set here [::vrob_restitch::location [lindex $flops 0]]
     set here_latency [dict get $latency [[lindex $flops 0] getName]]
+    set here_leaf [[[lindex $flops 0] findITerm CLK] getNet]
     set left [dict keys $groups]
     set order {}
     set crossings 0
@@ -148,18 +197,23 @@ dict for {chain item} $chains {
         set best ""
         set best_cost 1e30
         foreach leaf $left {
+            set need [expr {[dict get $group_latency $leaf] - $here_latency}]
+            if {$tree_cost} {
+                set need [::vrob_restitch::hold_need [$here_leaf getName] $here_latency $leaf [dict get $group_latency $leaf]]
+            }
             set cost [expr {[::vrob_restitch::distance $here [dict get $centre $leaf]] + \
-                $::vrob_restitch::latency_weight * max(0.0, [dict get $group_latency $leaf] - $here_latency)}]
+                $::vrob_restitch::latency_weight * max(0.0, $need)}]
             if {$cost < $best_cost} {
                 set best $leaf
                 set best_cost $cost
+                set best_need $need
             }
         }
         set index [lsearch -exact $left $best]
         set left [lreplace $left $index $index]
         if {[llength $order]} {
             incr crossings
-            set later [expr {$later + max(0.0, [dict get $group_latency $best] - $here_latency)}]
+            set later [expr {$later + max(0.0, $best_need)}]
         }
 
         # Walk the leaf's flops nearest first
@@ -179,6 +233,7 @@ dict for {chain item} $chains {
             lappend order $flop
             set here [::vrob_restitch::location $flop]
             set here_latency [dict get $latency [$flop getName]]
+            set here_leaf [[$flop findITerm CLK] getNet]
         }
     }
 
