@@ -278,7 +278,13 @@ hops needed hold buffers (4,730 at the tree in r16). Once the tree is built,
 chain's flops by the leaf net of their clock pin and visits the leaves in a
 greedy tour whose cost is the distance plus 2 um for each picosecond by which
 the next leaf is clocked later, so that a hop rarely goes from an early leaf to
-a late one. Within a leaf the flops follow nearest first. The chain keeps its
+a late one. The clock arrival is the early one at the fast corner, where hold
+is tightest, and the cost also counts the derates on the part of the tree
+below the net that the two leaves share (``VROB_RESTITCH_TREE=1``), so a hop
+to a leaf that branches off high in the tree costs more than a hop to a
+sibling. On the release placement this took the scan-hop hold buffers from
+973 to 565 for 3.7% more stitching. Within a leaf the flops follow nearest
+first. The chain keeps its
 flops, its clock and its ends, and still never ends on a synchronizer's first
 stage. The ``scan_out`` buffer is moved beside the new last flop, and the
 report lists for each chain the leaves, the leaf changes and the stitched
@@ -328,8 +334,12 @@ the flops, so ``cts_setup.tcl`` disconnects them before the tree is built.
 ``flow/cts_repair.tcl`` then finds the nearest ungated leaf buffer of the
 register tree for each macro and adds one BUFx12 for each clock pin
 (``clkbuf_macro_NAME_wclk`` and ``_rclk``) in the channel below the macro's
-pins, driven from that leaf buffer's input net. The macro is thus one more leaf
-at the same depth as the flops beside it. The two buffers of a macro stand 8 um
+pins. The buffer is driven from the net one level above that leaf buffer's
+input net (``VROB_MACRO_CLOCK_LEVELS=1``), so the macro is clocked one tree
+level earlier than the flops beside it. Every macro input needs about 50 ps of
+hold, which the early clock covers in part. On the release placement this took
+the macro-input hold buffers from 396 to 89, while the macro inputs kept about
+153 ps of setup at SS and the paths from the macro outputs gained about 60 ps. The two buffers of a macro stand 8 um
 apart, and the macros that face each other across a channel have theirs at
 staggered heights, because in r17 a single buffer for both pins, side by side
 with its neighbour across the channel, made the worst IR drop on both rails. A macro hung directly
@@ -345,6 +355,15 @@ and ``cts_repair.tcl`` does it instead, in this order:
 #. It hangs the macros on the tree and legalizes their buffers.
 #. It sets ``::clock_tree_built`` and sources ``flow/vrob_func.sdc`` again, so
    that the port delays count from the mean clock arrival of the built tree.
+#. With ``VROB_PORT_CLOCK=1`` only, it moves the registers that capture
+   input ports short of hold onto new buffers one tree level up
+   (``flow/port_clock.tcl``), in clusters of up to 16 flops within 20 um, and
+   leaves a register where its own setup, its leaf's setup or the hold of the
+   paths it launches would suffer. On the release placement this moved 185
+   registers and saved 121 hold buffers at the tree, but global route then
+   added 413 on the input ports against 240 in the release. The comparison
+   run without this step did not reach global route, so its gain is unproven
+   and the step is off.
 #. It restitches the scan chains along the tree (see *Scan*).
 #. It repairs setup and hold at both corners (``CORNERS = slow fast``) with
    ``repair_timing``.

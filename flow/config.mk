@@ -83,7 +83,7 @@ export VROB_MACRO_CLOCK_LEVELS ?= 1
 # Order the scan chains by the early clock arrival and the derated tree below the net that two leaves share.
 export VROB_RESTITCH_TREE ?= 1
 # Moving the port registers onto buffers one level up (flow/port_clock.tcl) saved 121 hold buffers at the tree step
-# on the release placement but added 173 more at global route, so it is off.
+# on the release placement, but global route then added 413 on the input ports against 240, so it is off.
 export VROB_PORT_CLOCK ?= 0
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
