@@ -313,13 +313,28 @@ with the tree builder's sink clustering. The tree builder applies no
 non-default rule (``-apply_ndr none``), because repair after the tree stopped
 on such nets (ODB-0445). Once every repair of the tree step is done,
 ``flow/clock_ndr.tcl`` puts a rule of its own (``vrob_clock_trunk``, double
-spacing on every layer) on the trunk, that is every clock net that drives no
-register or macro clock pin, clock gates included. The leaf nets keep the default rule,
-since they are short and many. The rule is off by default (``VROB_CLOCK_NDR=1``
-turns it on). With it, detailed routing took 16.5 min to reach 40% of its first
-pass against 6 min without, at 13.7 GB against 7.1 GB, and the run was stopped
-(run r18's record). The trunk is therefore routed at default spacing, which is
-a known weakness. The platform estimates clock wires at 51 ohm/um, while M5, where
+spacing on M4 to M7 and the default elsewhere) on the trunk, that is every
+clock net that drives no register or macro clock pin, clock gates included.
+Global route already keeps the trunk on M4 to M7 (``MIN_CLK_ROUTING_LAYER``),
+apart from one-gcell stubs at the buffer pins, which keep the default
+spacing. The leaf nets keep the default rule, since they are short and many.
+The rule is off by default (``VROB_CLOCK_NDR=1`` turns it on).
+
+Run r18's rule, ``-spacing {*2}``, doubled every layer, the Pad layer too,
+whose 4 um spacing then sized every routing worker's surroundings: the
+router's memory about doubled and most of its time went into the spacing cost
+set-up of each worker (a profile of the stalled run), so its first pass
+stalled at 30% with 6,042 violations. The rule now names each layer and
+checks itself layer by layer. With it, from the release placement, global
+route had no overflow, but the first pass of detailed routing took 4.3 h of
+CPU against 1.9 h without and ended with 24,881 violations against 21,837,
+the extra ones nearly all on M4 and its vias (M4 spacing 1,053 against 165,
+M4 shorts 546 against 189), and the second pass ran about four times slower.
+The trial was stopped there, past the flow's time budget, so no routed
+database with the rule exists. The trunk is therefore routed at default
+spacing, which is a known weakness. Keeping the trunk off M4, its busiest
+layer (``MIN_CLK_ROUTING_LAYER = M5`` with the rule on M5 to M7), was not
+tried. The platform estimates clock wires at 51 ohm/um, while M5, where
 the tree is routed, has 19 ohm/um, so ``flow/cts_setup.tcl`` sets ``set_wire_rc
 -clock -layer M5`` before the tree is built. The tree builder puts the clock
 gates (``ICGx1``) on a tree of their own, builds one below each gate, and

@@ -74,8 +74,9 @@ export PRE_CTS_TCL = $(VROB_FLOW)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VROB_FLOW)/cts_repair.tcl
-# The trunk rule (flow/clock_ndr.tcl) is off: with double spacing on the 557 trunk nets, detailed routing took
-# 16.5 min to reach 40% of its first pass against 6 min without, at 13.7 GB against 7.1 GB.
+# The trunk rule (flow/clock_ndr.tcl, double spacing on M4 to M7 for the 557 trunk nets) is off: its first pass of
+# detailed routing took 4.3 h of CPU against 1.9 h without, with 24,881 violations against 21,837, most of the
+# extra on M4.
 export VROB_CLOCK_NDR ?= 0
 # Clock each macro one tree level above the flops' leaves, which covers most of the 50 ps of hold that every macro
 # input needs while the inputs keep over 150 ps of setup at SS.
