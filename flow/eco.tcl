@@ -40,6 +40,19 @@ vrob_macro_hold_margin 0
 repair_timing -setup -setup_margin 0 -verbose
 lappend report {*}[vrob_slack_lines "repaired"]
 
+# Repair hold on the scan enable
+# The functional constraints hold scan_en at 0, so the repairs above leave out its paths to the SE pins, which shift
+# mode times as an input at the mean clock arrival with no delay. Run r23 missed that hold by up to 3.5 ps at the
+# fast corner on four SE pins of one refill row, so scan_en is freed for one more hold repair, as in the tree step.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin 4 -verbose
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+lappend report {*}[vrob_slack_lines "scan enable repaired"]
+
 # Legalize the new and resized cells around the locked ones
 set changed {}
 set locked {}
