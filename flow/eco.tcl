@@ -119,6 +119,18 @@ for {set attempt 1} {1} {incr attempt} {
 }
 lappend report "detailed route in $attempt attempts, $freed nets freed for pin access"
 
+# Recover power on the paths with setup slack
+# Only Vt twins are swapped, after the route and outside the incremental global route. An LVT cell and its SLVT
+# twin differ only in the implant layer of their LEF, so the wires stay valid. Ending an incremental global route
+# after the swaps lost the wires of the swapped cells' nets, and the extracted SPEF came out at half its size.
+# The swaps keep 30 ps of setup on every path that they touch, clear of the 20 ps that the release holds at the
+# slow corner, and leave alone every pin under 10 ps of hold, with the macro inputs at their extra margin.
+source $::env(VROB_FLOW)/eco_power.tcl
+vrob_macro_hold_margin 1
+lappend report {*}[vrob_recover_power 30 10 0]
+vrob_macro_hold_margin 0
+lappend report {*}[vrob_slack_lines "power recovered"]
+
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
 global_connect
