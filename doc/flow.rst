@@ -466,11 +466,26 @@ into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
 #. It removes the filler cells and, on the extracted parasitics, repairs slew
    and capacitance with a 5% margin, hold with a margin of 4 ps (the macro
    inputs with their extra 15 ps), and then setup.
+#. It frees ``scan_en`` from its constant, times it as an input at the mean
+   clock arrival with no delay, and repairs hold once more with the same
+   margin, since shift mode times its paths to the SE pins and the
+   functional repair does not see them (run r23 missed that hold by 3.5 ps
+   at the fast corner before this step).
 #. It locks every cell that is neither new nor resized, legalizes the rest,
    and unlocks them again, so that only new and resized cells move.
 #. It destroys the wires of every net that touches a new or resized cell,
-   routes those nets again (incremental global route, then detailed route)
-   and puts the filler cells back.
+   routes those nets again (incremental global route, then detailed route).
+#. It swaps each logic cell with at least 60 ps of setup slack from SLVT to
+   its LVT twin (``flow/eco_power.tcl``), and keeps a swap only when every pin
+   it moves keeps 30 ps of setup, 10 ps of hold (the macro inputs their extra
+   margin) and every slew, capacitance and fanout limit. Swaps on the worst
+   path are undone while setup is below its level before the swaps. The twins
+   share their LEF apart from the implant layer, so no wire moves, which is
+   why the step runs after the route and outside the incremental global
+   route. Clock cells, registers, gates, tie cells and cells on nets from
+   input ports are left alone. On r23's routed database it swapped 5,255
+   cells (SLVT from 11.3% to 1.7%) and undid 31.
+#. It puts the filler cells back.
 
 The detailed route can stop with DRT-1231 on a pin that the existing wires
 leave without an access point, even far from every change. On the first clean

@@ -46,30 +46,32 @@ the shift mode.
 
 The tree is built from BUFx12 (LVT) and routed on M4 to M7. Each macro clock
 pin (``rclk`` and ``wclk``) has a BUFx12 of its own beside the macro, fed from
-the input of the nearest ungated leaf buffer, so the macros are clocked level
-with the flops. The tree is routed at default width and spacing. A
-double-spacing rule on the trunk (``VROB_CLOCK_NDR=1``) slowed detailed routing
-2.7 times and was left off, so the trunk has no shielding or extra spacing
-against crosstalk.
+the net one level above the nearest ungated leaf buffer, so the macros are
+clocked one tree level earlier than the flops beside them. The tree is routed
+at default width and spacing. A double-spacing rule on the trunk
+(``VROB_CLOCK_NDR=1``) slowed detailed routing more than twice and was left
+off, so the trunk has no shielding or extra spacing against crosstalk.
 
 The latency that you balance against is the insertion delay from the clock
-port to the register and macro clock pins. Run r21 gave (``views/vrob_clocks.txt``):
+port to the register and macro clock pins. The views committed with the
+release 1.1 work come from run r23's routed database with the ECO's Vt swap
+(r23b in ``runs/r23-power.rst``), and give (``views/vrob_clocks.txt``):
 
 =============  ======  ==============  =========  ===============
 clock          corner  insertion (ps)  mean (ps)  skew (ps)
 =============  ======  ==============  =========  ===============
-``core_clk``   SS      229.4 to 290.9  254.1      61.5 (48.2 regs)
-``core_clk``   TT      169.1 to 222.4  188.3      53.3 (41.7 regs)
-``core_clk``   FF      134.8 to 183.9  151.2      49.1 (39.1 regs)
-``ring_clk``   SS      66.1 to 72.3    68.9       6.2
-``ring_clk``   TT      48.8 to 54.0    51.3       5.2
-``ring_clk``   FF      38.6 to 43.6    41.1       5.0
+``core_clk``   SS      251.6 to 324.1  289.6      72.5
+``core_clk``   TT      187.3 to 241.3  215.6      54.1
+``core_clk``   FF      150.0 to 194.8  173.8      44.7
+``ring_clk``   SS      66.5 to 74.4    70.4       8.0
+``ring_clk``   TT      49.1 to 56.2    52.7       7.0
+``ring_clk``   FF      39.1 to 45.7    42.5       6.6
 =============  ======  ==============  =========  ===============
 
-The macro clock pins arrive 261.9 to 290.9 ps at SS, later than the registers
-on average by 17.3 ps, since each hangs on a buffer of its own below a leaf.
-Every figure lies midway between the early and late arrival with 5% OCV. The
-sign-off put the mean clock latency of the same run at 253.9 ps at SS.
+The macro clock pins arrive 263.7 to 285.1 ps at SS, 14.9 ps earlier than
+the registers on average. The 286 clock gates add a level to the tree, so the
+mean latency is 35.5 ps later at SS than in release 1.0 (254.1 ps, run r21).
+Every figure lies midway between the early and late arrival with 5% OCV.
 ``views/vrob_clocks.txt`` gives the figures of the layout that the views come
 from, at the three corners, with registers and macros apart. The mean is the
 reference of the port budgets below. Give the clock at the
@@ -89,8 +91,9 @@ delay of 500 ps means the data reach the pin 500 ps after the edge at that
 register. Before the tree is built, ``at_mean_arrival`` gives ``-clock
 core_clk`` alone, which is the ideal clock.
 Every minimum delay is 0, so your data may change from that edge on, and not
-before it. The registers behind the ports lay within 24.6 ps of the mean at
-SS in run r21 (the sign-off's port skew, at most 55.6 ps).
+before it. The registers behind the ports lay within 34.5 ps of the mean at
+SS in run r23 (the sign-off's port skew, at most 55.6 ps), against 24.6 ps in
+release 1.0 (run r21).
 
 ==================================  ==========  =========  ==========  ========
 ports                               clock       outside    inside      shift
@@ -181,7 +184,7 @@ chain  in                out                clock         flops   inverting
 7      ``scan_in[7]``    ``scan_out[7]``    ``ring_clk``  84      no
 =====  ================  =================  ============  ======  =========
 
-The lengths are those of runs r18 and r21, which have the same chains. A chain with an odd number of flops inverts
+The lengths are those of runs r18, r21 and r23, which have the same chain lengths. A chain with an odd number of flops inverts
 from ``scan_in`` to ``scan_out``. Chains 0 to 6 each hold the flops of one
 vertical stripe of the block, west to east, ordered leaf by leaf along the
 clock tree, and a ``BUFx2`` drives each ``scan_out``. No chain ends on the
@@ -232,8 +235,8 @@ nothing across it. Inside, signals are routed on M2 to M7, and M8 and M9 carry
 only power. In the abstract ``VDD``
 and ``VSS`` are the block's M8 and M9 straps, 1.5 um wide at a 5 um pitch for
 each net. At the power
-virus the block draws about 29.5 mW, or 42 mA a rail at 0.7 V (run r18, global
-routes). *VROB power and IR drop* describes the grid and the estimates.
+virus the block draws 26.2 mW, or about 37 mA a rail at 0.7 V (run r23, the
+sign-off's figure; release 1.0 drew 29.2 mW). *VROB power and IR drop* describes the grid and the estimates.
 
 The block was signed off with 4 x 2 bumps of 20 um at a 50 um pitch, centred
 on the die, ``VDD`` and ``VSS`` in a checkerboard:

@@ -96,3 +96,28 @@ Known weaknesses
 - About 1,450 hold buffers serve input ports, whose minimum input delay of 0
   counts from the mean clock arrival.
 - The LEF abstract blocks every layer over the whole block.
+
+Release 1.1, in progress
+------------------------
+
+Release 1.1 lowers the block's power on the same outline, with the same die,
+macros, pins and modes. It is not yet released: the final commit still needs
+``make signoff SIGNOFF_ARGS=--record`` and ``--release`` from a clean
+checkout, and this section then gains the release's figures. The views in
+``views/`` already come from the release 1.1 flow (run r23's routed database
+with the ECO's Vt swap), so they no longer match release 1.0, whose commit
+keeps its own.
+
+Its changes so far, with run r23's sign-off figures (``runs/r23-power.rst``):
+
+- clock gates on the register groups that hold in every cycle of the power
+  virus, which take the block's own power in ``+test=workload`` from 16.37
+  to 13.31 mW and the total from 29.24 to 26.18 mW (13.02 and 25.88 mW with
+  the Vt swap below, r23b);
+- the macros clocked one tree level early and the scan chains restitched by
+  the derated tree, which take the macro-input and scan-hop hold buffers from
+  396 and 973 to 142 and 611;
+- the scan enable's hold repaired in the routed ECO, and SLVT cells with
+  setup to spare swapped to LVT there;
+- the clock trunk rule rewritten after its cause of slowness was found, and
+  still off.

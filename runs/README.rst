@@ -35,6 +35,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 `r20 (in r21's record)`_    2026-12-24  9a59bac                     6 + ECO (GDS)  +23.0     0          +4.0      0         0    7,479      55,443     52.3%
 `r21-release`_              2026-12-24  4001638                     6 + ECO (GDS)  +22.1     0          +4.6      0         0    7,479      55,443     52.3%
 `r22-release`_              2026-12-25  94a77e3                     6 + ECO (GDS)  +22.1     0          +4.6      0         0    7,479      55,443     52.3%
+`r23-power`_                2026-12-25  602f9b2                     6 + ECO (GDS)  +21.1     0          +5.2      0         0    7,369      54,406     51.7%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -59,6 +60,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r20 (in r21's record): r21-release.rst
 .. _r21-release: r21-release.rst
 .. _r22-release: r22-release.rst
+.. _r23-power: r23-power.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
@@ -72,4 +74,8 @@ figure with taps. ``r18/`` holds the report excerpts of r18: hold buffers by
 class (and of r17's flow), power by group and unit, the north band, the IR hot
 spots, the timing summary and the worst paths. ``r21/`` holds the grid
 variants, the placed-design estimate and the same reports of r21.
-``signoff.csv`` holds the figures of r21, which r22 repeated exactly.
+``r22/`` holds the power reports of the release database under the power
+virus and under the long test, the baseline of release 1.1. ``r23/`` holds
+the same reports of r23, its routed picture and its IR map.
+``signoff.csv`` holds the figures of r23's second ECO with the Vt swap (r23b
+in r23's record).

@@ -34,7 +34,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 
 
 # Core clock ports
-set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[110].class_code[0]$_DFF_P_/CLK}]]
+set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[118].groups[4]$_DFF_P_/CLK}]]
 
 # Dispatch from rename
 set_input_delay {*}$outside -max 500 [get_ports {dispatch_valid dispatch_pc* dispatch_vl* dispatch_vtype* dispatch_groups* dispatch_dest* dispatch_class* dispatch_tag_count* dispatch_old_tags*}]
@@ -69,7 +69,7 @@ set_output_delay {*}$outside -max 610 [get_ports {scan_out[0] scan_out[1] scan_o
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Ring clock ports
-set outside [list -clock ring_clk -reference_pin [get_pins {ring/port/request_wdata[14]$_DFFE_PP_/CLK}]]
+set outside [list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[20]$_SDFF_PP0_/CLK}]]
 set_input_delay {*}$outside -max 2000 [get_ports {ring_req_valid ring_req_write ring_req_addr* ring_req_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {ring_req_valid ring_req_write ring_req_addr* ring_req_wdata*}]
 set_output_delay {*}$outside -max 2000 [get_ports {ring_req_ready ring_rsp_*}]
@@ -82,10 +82,10 @@ set_output_delay {*}$outside -max 610 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # Reset pins
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[110].class_code[0]$_DFF_P_/CLK}]] -max 610 [get_ports core_rst_n]
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[110].class_code[0]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
-set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/request_wdata[14]$_DFFE_PP_/CLK}]] -max 610 [get_ports ring_rst_n]
-set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/request_wdata[14]$_DFFE_PP_/CLK}]] -min 0 [get_ports ring_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[118].groups[4]$_DFF_P_/CLK}]] -max 610 [get_ports core_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[118].groups[4]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[20]$_SDFF_PP0_/CLK}]] -max 610 [get_ports ring_rst_n]
+set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[20]$_SDFF_PP0_/CLK}]] -min 0 [get_ports ring_rst_n]
 # Bound each reset pin to one core period, without clock latency, and drop its hold check: the pin is asynchronous and enters only its own reset synchronizer.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.

@@ -35,7 +35,24 @@ clone of 9a59bac (the grid before the change), ended with **SIGNOFF PASS**
 (29 checks pass, five have nothing to judge) and every project check passing,
 and repeated run r18 exactly: the nine views equal, the record unchanged.
 
-The RTL is frozen (commit de4134a) and the outline with it: die
+**Release 1.1**, the power job on the same outline, is under way and not yet
+released. Run r23 built the flow of commit 602f9b2 at 6 threads, in stages
+from one clean clone (its record says how), with clock gates on the register groups that hold in every cycle of
+the power virus, and ended with **SIGNOFF PASS** (28 checks pass, the rest
+have nothing to judge) and every project check passing
+(`runs/r23-power.rst`). The block's own power (clock, registers and logic) in
+`+test=workload` fell from 16.37 to 13.31 mW (-18.7%), the total from 29.24 to
+26.18 mW, with setup at SS at +21.1 ps and hold met at every corner in both
+modes. The SLVT-to-LVT swap in the routed ECO (c20bfed) came after r23's ECO.
+A second ECO from r23's routed database with it (r23b) lowers the own power in
+the project's report from 13.28 to 12.99 mW, and its sign-off also ended with
+**SIGNOFF PASS**: 25.88 mW in all, 13.02 mW own (-20.5%). The views in
+`views/` and `runs/signoff.csv` come from r23b's database. Release 1.1 still
+needs `make signoff` and `--release` from a clean checkout.
+
+The outline is frozen, and the RTL was frozen at commit de4134a for release
+1.0. For release 1.1 the RTL changed only where the power report gave the
+reason (4220e8e, clock gates). Die
 195.102 x 99.9 um (19,491 um2, a goal of the locked limits), core
 190.782 x 95.58 um (18,235 um2). `runs/r22-release.rst` has the verdicts of
 the release runs, `runs/r21-release.rst` the figures of the grid change, and
@@ -58,7 +75,21 @@ the release runs, `runs/r21-release.rst` the figures of the grid change, and
 | no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r22, 94a77e3 |
 | coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r22, 94a77e3 |
 
-Power in the workload run is 29.24 mW, of which 12.8 mW are the register
+Release 1.1 work, from run r23 (602f9b2's flow; the sign-off unless named):
+
+| target | release 1.0 (r22, 94a77e3) | r23 (602f9b2) | r23b (c20bfed) |
+|---|---|---|---|
+| block's own power in `+test=workload`, aim 10% below 16.44 mW | 16.37 mW | 13.31 mW (-18.7%) | 13.02 mW (-20.5%) |
+| total power with the macro estimates | 29.24 mW | 26.18 mW | 25.88 mW |
+| setup at SS at least +20 ps | +22.1 ps | +21.1 ps | +21.1 ps |
+| hold at every corner, both modes | worst +4.1 ps | worst +5.2 ps | worst +5.2 ps |
+| static IR drop within 1.6% per rail at the virus | 1.28% | 1.19% | 1.17% |
+| SLVT at most 32% (check-floorplan) | 11.8% | 11.3% | 1.7% |
+| flops behind a clock gate (power report) | 5,513 of 8,640 | 7,483 of 8,640 | 7,483 of 8,640 |
+| hold buffers (hold-classes) | 3,667 | 3,853 | 3,853 |
+| placed cells | 55,443 | 54,406 | 54,406 |
+
+Power in the workload run of release 1.0 is 29.24 mW, of which 12.8 mW are the register
 files' estimates. The macros have no characterized power, so the sign-off
 reads a copy of their Liberty without the platform's placeholder power (`make
 macro-libs`) and charges them the specification's 1.2 and 2.0 mW each. Power
@@ -81,15 +112,23 @@ Open:
 - The IR map of the placed design is an estimate of the project's
   (`make ir-placed`), since the sign-off's ir check needs routed parasitics.
   It leaves out the 5.7 mW of cells added after placement.
-- The clock trunk has no non-default rule. Double spacing on the 557 trunk
-  nets slowed detailed routing 2.7 times (run r18's record), so it is off
+- Release 1.1 is not released: it needs `make signoff SIGNOFF_ARGS=--record`
+  and `--release` from a clean checkout of the final commit, the release note's
+  section and the integration note's power figures.
+- The clock trunk has no non-default rule. r18's rule stalled the router
+  because it also doubled the Pad layer's spacing; the rule now doubles M4 to
+  M7 only, but still took 2.3 times the CPU of the first routing pass with
+  more violations on M4 (`runs/r23-power.rst`), so it is off
   (`VROB_CLOCK_NDR=1` turns it on).
-- The largest class of hold buffers (about 1,450) serves input ports, whose
-  minimum input delay of 0 counts from the mean clock arrival. Clocking the
-  macros one tree level earlier was not tried.
+- The largest class of hold buffers serves input ports, whose minimum input
+  delay of 0 counts from the mean clock arrival: 2,048 in r23 against 1,453
+  in release 1.0, since the gated groups moved the tree. Clocking the macros
+  one level earlier and restitching by the derated tree took the macro-input
+  and scan-hop classes from 396 and 973 to 142 and 611. Moving the port
+  registers one level up is in the flow but off, its gain unproven.
 
-Known weaknesses: two mutants survive (doc/testbench.rst gives why no legal
-input shows them), the Murphi models are cut down (doc/models.rst), the scan
+Known weaknesses: two mutants survive in release 1.0 and three on the gated
+RTL of release 1.1 (doc/testbench.rst gives why no legal input shows them), the Murphi models are cut down (doc/models.rst), the scan
 simulations use zero-delay cells (the capture run pulses one clock per pattern
 since a commit after the release), the DRC deck runs on 40 of the die's 200 windows as the sign-off
 samples them, the LEF abstract blocks every layer over the whole block, the
