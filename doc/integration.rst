@@ -69,7 +69,7 @@ clock          corner  insertion (ps)  mean (ps)  skew (ps)
 =============  ======  ==============  =========  ===============
 
 The macro clock pins arrive 263.7 to 285.1 ps at SS, 14.9 ps earlier than
-the registers on average. The 286 clock gates add a level to the tree, so the
+the registers on average. The 174 clock gates add a level to the tree, so the
 mean latency is 35.5 ps later at SS than in release 1.0 (254.1 ps, run r21).
 Every figure lies midway between the early and late arrival with 5% OCV.
 ``views/vrob_clocks.txt`` gives the figures of the layout that the views come

@@ -9,10 +9,12 @@ frozen outline. Its baseline is the power report of the release database
 clean clone of 4220e8e built at 6 threads with ``VROB_CLOCK_NDR=0``: ``make
 place`` first, then, once the tree-step changes were committed (f2126e8),
 ``make finish`` from the same checkout, so synthesis and placement are those
-of 4220e8e and every later stage that of f2126e8. The routed ECO ran twice.
-The first ECO database missed shift hold at the fast corner by 3.5 ps (see
-below), so the ECO was fixed (602f9b2) and run again from the same routed
-database. Everything below is from the second ECO unless it says otherwise.
+of 4220e8e and every later stage that of f2126e8. The routed ECO ran twice
+in that clone. The first ECO database missed shift hold at the fast corner by
+3.5 ps (see below), so the ECO was fixed (602f9b2) and run again from the
+same routed database. A third ECO, with the Vt swap, ran from the same routed
+database in a clone of c20bfed (r23b, at the end). Everything below is from
+the second ECO unless it says otherwise.
 
 Changes
 -------
@@ -25,8 +27,8 @@ Changes
   ``link[*].buffer/skid_first`` and ``skid_second`` 0.307 mW each (one gate
   per row and lane), ``window/refill/bank[*].flight_done`` and
   ``flight_fault`` 0.145 mW each with the rest of the read in flight (one
-  gate per bank) and ``precise/scalar_*`` 0.11 mW (one gate). 147 gates in
-  all, so 286 with the 139 of the release. doc/microarchitecture.rst has the
+  gate per bank) and ``precise/scalar_*`` 0.11 mW (one gate). 35 gates in
+  all, so 174 with the 139 of the release. doc/microarchitecture.rst has the
   enables.
 * Tree step (f2126e8): each macro clock buffer is fed one tree level above
   the flops' leaves, and the scan chains are restitched by the fast corner's
@@ -42,7 +44,7 @@ The first trial of the gating put one gate on each entry's fault and release
 flags and one on the fresh flag too. On a trial tree (4 threads, not a
 record run) the clock latency at the flops rose from about 289 ps to 378 ps
 at SS, the macro clocks to 420 ps, setup at SS after repair fell to +8.4 ps
-with a gate enable from the lane pick at -19 ps, and the tree step added
+with a skid row's gate enable at -19 ps, and the tree step added
 4,319 hold buffers against 2,810. Grouping eight entries on one gate, leaving
 the fresh flag ungated and loading the second skid row on every report behind
 a held one brought the latency back to about 329 ps and the worst enable to
@@ -57,7 +59,7 @@ Stages
 figure                                  r22 (release)   r23
 ======================================  ==============  ==============
 synthesis cells (flow count)            50,895          49,413
-clock gates                             139             286
+clock gates                             139             174
 clock buffers after the tree step       1,382           1,456
 setup at SS after the tree step         +21.0 ps        +10.1 ps
 hold buffers after the tree step        2,810           2,915
@@ -128,7 +130,7 @@ DRC, router violations              0, 0               0, 0
 ==================================  =================  =================
 
 The timing figures are those of ``make timing-report`` (``runs/r23/timing.txt``),
-which equal the sign-off's at the slow and fast corners. The IR drop is VDD
+which equal the sign-off's to 0.1 ps. The IR drop is VDD
 1.18% at ``_388_`` and VSS 1.19% at ``_550_``, with no hot spot
 (``runs/r23/ir_hotspots.txt``). The clock tree at SS inserts 251.6 to
 324.1 ps, mean 289.6 ps, skew 72.5 ps, the macros at 263.7 to 285.1 ps
@@ -167,8 +169,8 @@ core reset     2               2               0.002          0.002          0.0
 
 The clock network fell by 1.39 mW, most of it in the leaves above the gates
 (2.55 to 1.01 mW), which now drive 1,157 flops instead of 3,127. The leaves
-below the gates rose from 0.52 to 0.80 mW and the 174 gates that the power
-report sees draw 0.075 mW. Logic rose by 0.15 mW: the gate enables, and hold
+below the gates rose from 0.52 to 0.80 mW and the 174 gates
+draw 0.075 mW. Logic rose by 0.15 mW: the gate enables, and hold
 buffers from 0.76 to 0.92 mW (3,853 against 3,667). The largest ungated
 groups left are ``link[*].buffer/input_report`` (0.285 mW at the clock pins,
 loaded in every cycle of the virus) and ``alloc/status[*].fresh``
