@@ -36,6 +36,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 `r21-release`_              2026-12-24  4001638                     6 + ECO (GDS)  +22.1     0          +4.6      0         0    7,479      55,443     52.3%
 `r22-release`_              2026-12-25  94a77e3                     6 + ECO (GDS)  +22.1     0          +4.6      0         0    7,479      55,443     52.3%
 `r23-power`_                2026-12-25  602f9b2                     6 + ECO (GDS)  +21.1     0          +5.2      0         0    7,369      54,406     51.7%
+`r24-release`_              2026-12-25  d8d6cfd                     6 + ECO (GDS)  +21.1     0          +5.2      0         0    7,369      54,406     51.7%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -61,12 +62,13 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r21-release: r21-release.rst
 .. _r22-release: r22-release.rst
 .. _r23-power: r23-power.rst
+.. _r24-release: r24-release.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
-routed design of r21 is shown in ``vrob_routed.png``, with the signal wires on
-M2 to M7 and the supply nets hidden, and its static IR map at the power virus
-in ``vrob_ir.png``. ``vrob_placed_ir.png`` is the IR estimate of r21's placed
+routed design of r24, release 1.1, is shown in ``vrob_routed.png``, with the
+signal wires on M2 to M7 and the supply nets hidden, and its static IR map at
+the power virus in ``vrob_ir.png``. ``vrob_placed_ir.png`` is the IR estimate of r21's placed
 design, ``r18/vrob_ir.png`` the map of r18 with the old mesh and
 ``r15-ir-map-r14.png`` the map of the r15 experiment. The utilization of r18
 to r21 is the floorplan check's; earlier rows from r16 on give the sign-off's
@@ -77,5 +79,6 @@ variants, the placed-design estimate and the same reports of r21.
 ``r22/`` holds the power reports of the release database under the power
 virus and under the long test, the baseline of release 1.1. ``r23/`` holds
 the same reports of r23, its routed picture and its IR map.
-``signoff.csv`` holds the figures of r23's second ECO with the Vt swap (r23b
-in r23's record).
+``r24/`` holds the same reports of r24, release 1.1, and the power report
+under the long test on r23b's equal database. ``signoff.csv`` holds the figures of r24, which
+equal those of r23's second ECO with the Vt swap (r23b in r23's record).
