@@ -53,9 +53,9 @@ at default width and spacing. A double-spacing rule on the trunk
 off, so the trunk has no shielding or extra spacing against crosstalk.
 
 The latency that you balance against is the insertion delay from the clock
-port to the register and macro clock pins. The views committed with the
-release 1.1 work come from run r23's routed database with the ECO's Vt swap
-(r23b in ``runs/r23-power.rst``), and give (``views/vrob_clocks.txt``):
+port to the register and macro clock pins. The views of release 1.1 come
+from run r24's database (``runs/r24-release.rst``), and give
+(``views/vrob_clocks.txt``):
 
 =============  ======  ==============  =========  ===============
 clock          corner  insertion (ps)  mean (ps)  skew (ps)
@@ -70,7 +70,7 @@ clock          corner  insertion (ps)  mean (ps)  skew (ps)
 
 The macro clock pins arrive 263.7 to 285.1 ps at SS, 14.9 ps earlier than
 the registers on average. The 174 clock gates add a level to the tree, so the
-mean latency is 35.5 ps later at SS than in release 1.0 (254.1 ps, run r21).
+mean latency is 35.6 ps later at SS than in release 1.0 (254.0 ps, run r22).
 Every figure lies midway between the early and late arrival with 5% OCV.
 ``views/vrob_clocks.txt`` gives the figures of the layout that the views come
 from, at the three corners, with registers and macros apart. The mean is the
@@ -91,9 +91,9 @@ delay of 500 ps means the data reach the pin 500 ps after the edge at that
 register. Before the tree is built, ``at_mean_arrival`` gives ``-clock
 core_clk`` alone, which is the ideal clock.
 Every minimum delay is 0, so your data may change from that edge on, and not
-before it. The registers behind the ports lay within 34.5 ps of the mean at
-SS in run r23 (the sign-off's port skew, at most 55.6 ps), against 24.6 ps in
-release 1.0 (run r21).
+before it. The registers behind the ports lay within 38.1 ps of the mean at
+SS in release 1.1 (run r24, the sign-off's port skew, at most 55.6 ps),
+against 24.6 ps in release 1.0 (run r22).
 
 ==================================  ==========  =========  ==========  ========
 ports                               clock       outside    inside      shift
@@ -184,7 +184,7 @@ chain  in                out                clock         flops   inverting
 7      ``scan_in[7]``    ``scan_out[7]``    ``ring_clk``  84      no
 =====  ================  =================  ============  ======  =========
 
-The lengths are those of runs r18, r21 and r23, which have the same chain lengths. A chain with an odd number of flops inverts
+The lengths are those of runs r18, r21, r22, r23 and r24, which have the same chain lengths. A chain with an odd number of flops inverts
 from ``scan_in`` to ``scan_out``. Chains 0 to 6 each hold the flops of one
 vertical stripe of the block, west to east, ordered leaf by leaf along the
 clock tree, and a ``BUFx2`` drives each ``scan_out``. No chain ends on the
@@ -235,8 +235,8 @@ nothing across it. Inside, signals are routed on M2 to M7, and M8 and M9 carry
 only power. In the abstract ``VDD``
 and ``VSS`` are the block's M8 and M9 straps, 1.5 um wide at a 5 um pitch for
 each net. At the power
-virus the block draws 26.2 mW, or about 37 mA a rail at 0.7 V (run r23, the
-sign-off's figure; release 1.0 drew 29.2 mW). *VROB power and IR drop* describes the grid and the estimates.
+virus the block draws 25.9 mW, or about 37 mA a rail at 0.7 V (release 1.1,
+run r24, the sign-off's figure; release 1.0 drew 29.2 mW). *VROB power and IR drop* describes the grid and the estimates.
 
 The block was signed off with 4 x 2 bumps of 20 um at a 50 um pitch, centred
 on the die, ``VDD`` and ``VSS`` in a checkerboard:
@@ -266,12 +266,18 @@ Known weaknesses
   them. The other windows were not checked.
 - The scan simulations run with zero-delay cells, so scan timing rests on
   static timing alone.
-- The clock trunk is routed at default spacing, without a non-default rule,
-  because double spacing slowed detailed routing 2.7 times.
-- The worst drop (1.28% on VDD, 1.22% on VSS at the power virus) lies in the
-  channel west of ``bank[0].done_bank``, where the grid has no M7 straps.
+- The clock trunk is routed at default spacing, without a non-default rule.
+  Double spacing on M4 to M7 took 2.3 times the CPU of the first routing pass,
+  and on M5 to M7 1.7 times with a second pass three times slower, so the
+  rule is off.
+- The worst drop (1.08% on VDD, 1.17% on VSS at the power virus, run r24)
+  lies in the channels of the macro row, at ``_388_`` and at the ``rclk``
+  buffer of ``payload_high``, with no hot spot.
 - The port budgets give inputs a minimum delay of 0 from the mean clock
-  arrival, so about 1,450 hold buffers sit behind the input ports. A minimum
-  delay agreed with the driving registers would remove most of them.
+  arrival, so 2,048 hold buffers sit behind the input ports in release 1.1
+  (1,453 in release 1.0). A minimum delay agreed with the driving registers
+  would remove most of them.
+- The clock gates of release 1.1 put the mean insertion at SS 35.6 ps later
+  than in release 1.0 (289.6 against 254.0 ps), and the port skew at 38.1 ps.
 - The LEF abstract blocks every layer over the whole block, so the top cannot
   route over it, even on M8 and M9 between the block's own straps.

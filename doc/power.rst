@@ -228,33 +228,39 @@ unit table, which is why its hold row shows only the 2,494 others. Most of
 the repair buffers' power is the switching of the long nets that they drive,
 so it belongs to those nets rather than to the buffers.
 
-Clock gating for release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1
+~~~~~~~~~~~
 
 The groups at the top of the ungated table hold their value in every cycle
 of the virus, so they now sit behind clock gates (doc/microarchitecture.rst,
-*Clock gating*). Run r23 measured the result on its final database
-(``runs/r23-power.rst``, ``runs/r23/power.txt``):
+*Clock gating*), and the routed ECO swaps SLVT cells with setup to spare to
+their LVT twins. Run r24 built release 1.1 (``runs/r24-release.rst``,
+``runs/r24/power.txt``, ``runs/r24/power_long.txt``):
 
-=====================  ==================  ==================
-figure                 r22, release 1.0    r23
-=====================  ==================  ==================
-power, sign-off        29.24 mW            26.18 mW
-clock network          4.96 mW             3.57 mW
-registers              5.25 mW             3.43 mW
-logic                  6.16 mW             6.30 mW
-own power              16.37 mW            13.31 mW
-ungated flops          3,127 (3.39 mW)     1,157 (1.17 mW)
-hold buffers           3,667 (0.76 mW)     3,853 (0.92 mW)
-IR drop, worst rail    1.28%               1.19%
-=====================  ==================  ==================
+=======================  ==================  ==================
+figure                   r22, release 1.0    r24, release 1.1
+=======================  ==================  ==================
+power, sign-off          29.24 mW            25.88 mW
+clock network            4.96 mW             3.57 mW
+registers                5.25 mW             3.43 mW
+logic                    6.16 mW             6.01 mW
+own power                16.37 mW            13.02 mW
+leakage                  0.155 mW            0.088 mW
+own power, long test     11.42 mW            7.58 mW
+ungated flops            3,127 (3.39 mW)     1,157 (1.17 mW)
+hold buffers             3,667 (0.76 mW)     3,853 (0.91 mW)
+IR drop, worst rail      1.28%               1.17%
+=======================  ==================  ==================
 
 The clock network lost most in the leaves above the gates (2.55 to
-1.01 mW). The gate enables and the extra hold buffers added 0.15 mW of logic.
-The SLVT-to-LVT swap of the routed ECO lowers the logic's internal power and
-leakage further. The ECO with it, run again from r23's routed database (r23b
-in the record), signed off at 25.88 mW, 13.02 mW of it the block's own, with
-leakage at 0.088 mW.
+1.01 mW), which now drive 1,157 flops instead of 3,127. The Vt swap took 5,255
+cells from SLVT to LVT (SLVT from 11.3% to 1.7%) and lowered leakage and the
+logic's internal power. The gate enables and the extra hold buffers added to
+the logic. The gain is larger under the long test (34%) than under the virus
+(20.5%), as expected for a change that stops idle clocks. The largest
+ungated groups left are the lane input registers, which load in every cycle
+of the virus, and ``alloc/status[*].fresh``, whose clear comes too late for a
+gate.
 
 Bumps and grid
 --------------

@@ -1,5 +1,218 @@
-VROB release 1.0
-================
+VROB release notes
+==================
+
+The VROB is the element-group reorder and commit unit of one vector core: one
+flat ASAP7 block of 195.102 x 99.9 um at 0.9 GHz (1.111 ns) with eight
+register-file macros, full scan and a ring control port on its own clock.
+*VROB integration* tells you how to place, clock, reset, test and supply it.
+Each release is a commit with a clean run of ``make signoff`` and of the
+sign-off's release bars behind it.
+
+=======  ===========  =====  ================================================
+release  commit       run    change
+=======  ===========  =====  ================================================
+1.1      d8d6cfd      r24    power: clock gates, macro clocks one level early,
+                             Vt swap in the routed ECO
+1.0      94a77e3      r22    first hand-off
+=======  ===========  =====  ================================================
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the block's power on the outline of release 1.0. The die,
+the macros and their row, the pins and their order, the port budgets and both
+modes are unchanged, and the function is that of release 1.0, judged by the
+same locked testbench. Run r24 built it from a clean clone of d8d6cfd with
+``make signoff SIGNOFF_ARGS=--record`` and signed it off with ``signoff run
+signoff/vrob.toml --release`` in the same checkout (``runs/r24-release.rst``).
+Both ended with ``SIGNOFF PASS``, and every project check passed.
+
+Changes
+~~~~~~~
+
+- Clock gates on the register groups that hold their value in every cycle of
+  the power virus: the fault and release flags (one gate per eight entries),
+  each lane's two skid rows, each refill read in flight and the precise
+  report fields. That is 35 more gates, 174 in all, each with ``scan_en`` as
+  test enable (*VROB microarchitecture*, Clock gating).
+- The macro clock buffers are fed one tree level above the flops' leaves, and
+  the scan chains are restitched by the fast corner's early arrival and the
+  derated tree, which cuts the hold buffers on macro inputs and scan hops.
+- The routed ECO repairs the scan enable's hold and swaps SLVT cells with
+  30 ps of setup to spare to their LVT twins, in place, after the route.
+- The power report gives the clock-pin power of ungated flops by unit and
+  group, the clock tree by level and the inserted buffers' share
+  (``make power-report``), also under a bench activity
+  (``make power-report-bench``).
+- The clock trunk rule names every layer, after the cause of its slow
+  routing was found, and stays off.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is run r22, release 1.1 run r24. The figures are the sign-off's
+unless the row names a project report.
+
+===========================================  ==================  ==================
+figure                                       1.0 (r22)           1.1 (r24)
+===========================================  ==================  ==================
+power in ``+test=workload``                  29.24 mW            25.88 mW
+clock network                                4.96 mW             3.57 mW
+registers                                    5.25 mW             3.43 mW
+logic                                        6.16 mW             6.01 mW
+block's own (the three above)                16.37 mW            13.02 mW (-20.5%)
+macro estimates                              12.87 mW            12.86 mW
+leakage                                      0.155 mW            0.088 mW
+own power, ``+test=long`` (project's)        11.42 mW            7.58 mW
+static IR drop at the virus, VDD and VSS     1.28%, 1.22%        1.08%, 1.17%
+setup func SS / TT / FF (ps)                 +22.1 / +260.7 /    +21.1 / +213.2 /
+                                             +309.9              +271.1
+hold func SS / TT / FF (ps)                  +11.9 / +9.5 /      +23.0 / +13.2 /
+                                             +4.6                +5.2
+setup shift SS / TT / FF (ps)                +521.9 / +693.1 /   +548.8 / +722.6 /
+                                             +783.7              +808.1
+hold shift SS / TT / FF (ps)                 +7.1 / +5.2 /       +23.0 / +13.2 /
+                                             +4.1                +5.2
+clock insertion at SS, mean and skew         254.0 ps, 48.2 ps   289.6 ps, 72.5 ps
+port skew at SS (limit 55.6 ps)              24.6 ps             38.1 ps
+synthesis cells                              50,887              49,405
+placed cells                                 55,443              54,406
+cell area                                    7,479 um2           7,369 um2
+utilization (check-floorplan)                52.3%               51.7%
+SLVT cells (check-floorplan)                 11.8%               1.7%
+wire length                                  355,021 um          359,785 um
+scan chains                                  8 shift, 4          8 shift, 4
+                                             patterns capture    patterns capture
+===========================================  ==================  ==================
+
+Power by unit, in mW, from ``make power-report`` with the sign-off's
+activity (``runs/r22/power_workload.txt``, ``runs/r24/power.txt``). Clock
+buffers, hold buffers and repair buffers have rows of their own:
+
+=======================  =========  =========  ==========  ==========
+unit                     registers  registers  unit total  unit total
+                         1.0        1.1        1.0         1.1
+=======================  =========  =========  ==========  ==========
+allocator                2.374      1.352      2.901       1.867
+coalescer                0.239      0.240      0.612       0.588
+lane buffers             1.146      0.610      1.330       1.006
+head window              0.828      0.660      2.654       2.284
+commit                   0.124      0.122      0.303       0.286
+release                  0.193      0.193      1.336       1.347
+precise merge            0.114      0.007      0.117       0.016
+ordering                 0.014      0.014      0.024       0.026
+ring port                0.218      0.217      0.266       0.261
+core reset               0.002      0.002      0.002       0.002
+memories                                       12.991      12.884
+top-level logic                                0.643       0.523
+clock tree                                     4.786       3.331
+hold buffers                                   0.411       0.652
+repair and port buffers                        0.783       0.717
+total                    5.254      3.418      29.159      25.790
+=======================  =========  =========  ==========  ==========
+
+Flops behind no clock gate, by unit, with their clock-pin power in mW (the
+same reports). 5,513 of the 8,640 flops were behind a gate in release 1.0,
+and 7,483 are in release 1.1:
+
+=============  ===========  ===========  =============  =============
+unit           ungated 1.0  ungated 1.1  clock pins     clock pins
+                                         1.0            1.1
+=============  ===========  ===========  =============  =============
+allocator      1,341        317          1.494          0.341
+coalescer      6            6            0.007          0.007
+lane buffers   856          312          0.944          0.330
+head window    366          60           0.406          0.064
+commit         81           81           0.087          0.087
+release        117          117          0.124          0.124
+precise merge  101          5            0.114          0.006
+ordering       9            9            0.010          0.010
+ring port      248          248          0.200          0.200
+core reset     2            2            0.002          0.002
+all            3,127        1,157        3.387          1.170
+=============  ===========  ===========  =============  =============
+
+Hold buffers by class, from ``make hold-classes`` (``runs/r21/hold_classes.txt``,
+which r22 repeated, and ``runs/r24/hold_classes.txt``):
+
+=============  =====  =====
+class          1.0    1.1
+=============  =====  =====
+scan hop       973    611
+scan enable    3      4
+macro input    396    142
+functional D   2      20
+input port     1,453  2,048
+other          775    893
+mixed          65     135
+all            3,667  3,853
+=============  =====  =====
+
+The block's own power fell by 20.5%, against the aim of 10%. Most of the gain
+is in the clock pins of the flops that the new gates stop (3.39 to 1.17 mW)
+and in the tree's leaves above the gates. The Vt swap took leakage from 0.150
+to 0.088 mW and some internal power. The input-port hold class rose, because
+the gated groups moved the tree and the dispatch capture registers now sit
+later against the mean arrival that the minimum input delay of 0 counts
+from.
+
+Rebuilding
+~~~~~~~~~~
+
+Run these from the root of a clean checkout of the release commit:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_ARGS=--record           # flow to GDS, ECO, views, sign-off, own checks
+   signoff run signoff/vrob.toml --release      # the release bars, nothing may be open
+
+``make signoff`` runs at 6 threads, the count at which the committed views
+were built, and takes about 3.5 hours. It writes the views, and it fails when
+the sign-off fails or a project check fails. Only ``SIGNOFF PASS`` is
+sign-off, and the release run admits no open item.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed: the power aim (the block's own power at least 10% below release
+1.0's), with setup at SS above +20 ps, hold at every corner in both modes,
+IR drop within 1.6% per rail, SLVT at most 32%, the die and eight chains that
+shift and capture. The macro-input and scan-hop hold classes fell.
+
+Open: ``signoff/pending`` holds no row. The input-port hold class is larger
+than in release 1.0, and the port-clock step aimed at it is off
+(``VROB_PORT_CLOCK=0``). The clock trunk has no non-default rule: with
+double spacing on M4 to M7, the first routing pass took 2.3 times the CPU
+with more violations on M4, and the trial was stopped (``runs/r23-power.rst``).
+With it on M5 to M7 only, the first pass took 1.7 times the CPU with about
+as many violations as without a rule, the second pass ran about three times
+slower and was stopped, and global route moved most of the trunk from M6 down
+to M4 (``runs/r24-release.rst``). Clock power and coupling with a rule were
+not measured.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below still hold, except that the worst drop has moved:
+the worst nodes are now ``_388_`` at (156.98, 17.55) um on ``VDD`` (1.08%) and
+the ``rclk`` buffer of ``payload_high`` at (38.45, 19.98) um on ``VSS``
+(1.17%), with no hot spot (``runs/r24/ir_hotspots.txt``). In addition:
+
+- Three mutants survive on the gated RTL, against two in release 1.0
+  (*VROB testbench*).
+- The mean clock insertion at SS is 35.6 ps later than in release 1.0,
+  and the port skew is 38.1 ps against 24.6 ps, within the sign-off's limit.
+- The power figures of release 1.1 count the virus activity, in which every
+  lane reports in every cycle. Under the project's long test the block's own
+  power fell from 11.42 to 7.58 mW, a project figure only.
+- In the routed ECO, the Vt swap's guard reads the worst slack over both
+  loaded corners at once (``sta::worst_slack_cmd``). After the swaps it read
+  -439.2 ps, while the same session's report by corner and a fresh session on
+  the final database read +21.1 ps at SS, so the guard undid 31 swaps on a
+  reading whose cause was not found. The sign-off times the result on its own.
+
+Release 1.0
+-----------
 
 Release 1.0 of the VROB, the element-group reorder and commit unit of one
 vector core, is commit 94a77e3. Run r22 built it from a clean clone with
@@ -10,7 +223,7 @@ on its own clock. *VROB integration* tells you how to place, clock, reset,
 test and supply it.
 
 Contents
---------
+~~~~~~~~
 
 ===========================  ==================================================
 item                         where
@@ -42,7 +255,7 @@ sign-off configuration       ``signoff/vrob.toml``, its limits
 ===========================  ==================================================
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 Run these from the root of a clean checkout of the release commit:
 
@@ -60,7 +273,7 @@ first and the last of these on 94a77e3 (``runs/r22-release.rst``), and its datab
 and figures equal those of run r21 (``runs/r21-release.rst``).
 
 Closed and open
----------------
+~~~~~~~~~~~~~~~
 
 Closed: the specification and interface, the design review, the two Murphi
 models, the RTL (frozen with the outline), the testbench with its reference
@@ -74,7 +287,7 @@ project's own estimate, and the clock trunk has no non-default rule. The
 records of runs r21 and r22 list what was not run.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The register files have typical timing only (derated by 10%), no layout and
   no characterized power, so macro paths, power and IR drop are estimates.
@@ -96,28 +309,3 @@ Known weaknesses
 - About 1,450 hold buffers serve input ports, whose minimum input delay of 0
   counts from the mean clock arrival.
 - The LEF abstract blocks every layer over the whole block.
-
-Release 1.1, in progress
-------------------------
-
-Release 1.1 lowers the block's power on the same outline, with the same die,
-macros, pins and modes. It is not yet released: the final commit still needs
-``make signoff SIGNOFF_ARGS=--record`` and ``--release`` from a clean
-checkout, and this section then gains the release's figures. The views in
-``views/`` already come from the release 1.1 flow (run r23's routed database
-with the ECO's Vt swap), so they no longer match release 1.0, whose commit
-keeps its own.
-
-Its changes so far, with run r23's sign-off figures (``runs/r23-power.rst``):
-
-- clock gates on the register groups that hold in every cycle of the power
-  virus, which take the block's own power in ``+test=workload`` from 16.37
-  to 13.31 mW and the total from 29.24 to 26.18 mW (13.02 and 25.88 mW with
-  the Vt swap below, r23b);
-- the macros clocked one tree level early and the scan chains restitched by
-  the derated tree, which take the macro-input and scan-hop hold buffers from
-  396 and 973 to 142 and 611;
-- the scan enable's hold repaired in the routed ECO, and SLVT cells with
-  setup to spare swapped to LVT there;
-- the clock trunk rule rewritten after its cause of slowness was found, and
-  still off.
