@@ -209,3 +209,73 @@ Specification work and models
      - The merge waits one cycle after commit first stops at the fault.
      - ``fault`` (a new fault in an entry whose record holds an older one);
        pipeline model run ``pipeline_record_read`` kept as a failing run
+
+Review of the 1.0 GHz plan
+--------------------------
+
+The plan for the 1.0 GHz grade keeps the released outline, pins, port budgets
+and modes and moves ``core_clk`` to 1.000 ns. It was reviewed with the
+requirements, the specification, the locked limits, the released constraints
+and the run records, and concrete cases were worked through it. The port
+budgets were found to fit at 1.000 ns. No run of the grade has been made yet,
+so every row below is open until the run or test named in it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A trial that passes with placed timing within 5% of the 1.000 ns
+       period lets the lane skid paths through at about -15 ps placed. These
+       paths lost 72.7 ps from placement (+95.7 ps with ideal clocks) to
+       routing (+23.0 ps in run r18), so they would end near -88 ps routed.
+     - high
+     - A trial is judged at placement against an aim that counts the loss to
+       the clock tree (at least +80 ps with ideal clocks), and at global
+       route with the built tree (at least -10 ps), before detailed routing.
+     - placed and global-route timing in each trial's run record (open)
+   * - G2
+     - A register added to the loop from the skid count through the merge to
+       the skid load enables makes the stall reach the lane a cycle later. A
+       refused report, the next report and one more then arrive against the
+       two-entry skid buffer, so one group is lost and its entry never
+       commits. A third skid entry would break the interface's bound on how
+       long an accepted report can wait.
+     - high
+     - The loop is shortened without adding a cycle to it, for example by
+       holding the oldest report in its own flop so that the count's select
+       leaves the path, and by faster cells on it. Every port keeps the
+       behaviour of *VROB interface*. A register in the ready loop would
+       change the interface and is not part of this grade.
+     - bench runs with lane stalls (``conflict``, ``random``) and the pipeline
+       model (``make model``) on each change (open)
+   * - G3
+     - Mutants drawn in new RTL count against the mutant bars (26 of 30, and
+       14 of 20 in control logic), and the bench is locked for this grade, so
+       a survivor could fail the release with no permitted fix.
+     - high
+     - Coverage and mutants run on every RTL change before layout work, with
+       more than one draw. A restructuring is chosen so that the bench's runs
+       observe it. A survivor that no bench run can reach stops the grade
+       until the bench is extended and locked again.
+     - ``signoff run signoff/vrob.toml --only coverage,mutants`` on each RTL
+       commit, again with a second ``--seed`` (open)
+   * - G4
+     - The specification gave its budgets at 1.111 ns (1081 ps register to
+       register, 471 ps lane input, 841 ps macro read, against 970, 360 and
+       730 ps at 1.000 ns), so a new stage reviewed against it could count on
+       111 ps that the 1.000 ns clock does not have. A new stage or bypass in report cycles 0
+       to 3 would also no longer match the pipeline model.
+     - medium
+     - The specification's clock, budget and reset tables give 1.000 ns. A
+       change to the micro-architecture is reviewed against the requirements
+       and the updated specification, with its severity and the reason where
+       there is no fix. The pipeline model is updated and run again for each
+       new stage or bypass.
+     - this table and the specification's 1.000 ns tables; ``make model``
+       after each new stage or bypass (open)

@@ -5,7 +5,7 @@ The VROB is built with OpenROAD-flow-scripts (ORFS) and the ASAP7 platform,
 driven by ``flow/config.mk`` and a set of the project's own Tcl hooks. The flow
 takes the RTL in ``rtl/*.v`` through synthesis, floorplan, power grid, scan
 insertion, placement, clock tree, routing and GDS at the real clock of
-1.111 ns. The
+1.000 ns. The
 register-file macros come from the platform's LEF and Liberty; the models in
 ``rtl/macros`` are for simulation only. All outputs go under ``build/flow``.
 
@@ -197,7 +197,7 @@ interface. ``flow/vrob_func.sdc`` is also the flow's own SDC.
 ==================  ========================  ========================
 item                ``func``                  ``shift``
 ==================  ========================  ========================
-``core_clk``        1111 ps                   10000 ps
+``core_clk``        1000 ps                   10000 ps
 ``ring_clk``        5000 ps                   10000 ps
 ``scan_en``         held at 0                 tester input, 3000 ps
 uncertainty         30 ps setup, 8 ps hold    30 ps setup, 8 ps hold
@@ -230,11 +230,11 @@ Every minimum delay is 0. The exceptions are the same in both modes, and each
 has its reason written above it:
 
 * The reset pins are asynchronous and feed only their synchronizers. They are
-  bounded to 1111 ps with ``set_max_delay -ignore_clock_latency``, and their
+  bounded to 1000 ps with ``set_max_delay -ignore_clock_latency``, and their
   hold checks are dropped.
 * The request and ring-reset levels into the core synchronizers, and the
   acknowledge and core-reset levels into the ring synchronizers, are bounded
-  to 1111 ps without clock latency, with no hold check.
+  to 1000 ps without clock latency, with no hold check.
 * The held request fields (``ring/port/request_*``) and response fields
   (``ring/regs/response_*``) are bounded the same way, because they are read
   only under the synchronized handshake.

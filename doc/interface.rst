@@ -9,9 +9,11 @@ scalar core. This page gives everything that is visible at the ports and in the
 control registers, so that you can verify the block from it alone.
 
 All ports are on ``core_clk`` except the ring control port, which is on
-``ring_clk``. Every input is sampled, and every output changes, at the rising
-edge of its clock. A transfer on a valid/ready link takes place in a cycle in
-which both valid and ready are high at the rising edge.
+``ring_clk``. The block is built for a 1.000 ns core clock (1.0 GHz) and also
+serves the 0.9 GHz part at 1.111 ns, with the same port budgets in ps. Every
+input is sampled, and every output changes, at the rising edge of its clock. A
+transfer on a valid/ready link takes place in a cycle in which both valid and
+ready are high at the rising edge.
 
 Parameters
 ----------
@@ -39,7 +41,7 @@ Clocks, resets and test
 ==================  ===  =====  ================================================
 port                dir  width  description
 ==================  ===  =====  ================================================
-``core_clk``        in   1      core clock, 1.111 ns
+``core_clk``        in   1      core clock, 1.000 ns
 ``core_rst_n``      in   1      core reset, asserted low, asynchronous at the pin
 ``ring_clk``        in   1      ring port clock, 5.0 ns, asynchronous to core_clk
 ``ring_rst_n``      in   1      ring reset, asserted low, asynchronous at the pin
@@ -350,10 +352,10 @@ synchronized in-reset bit and returns its own half of the crossing to idle.
 ============  =============================================  ==================
 reset         what it clears                                 minimum length
 ============  =============================================  ==================
-core_rst_n    every entry, the store count, the window,      30 ns: 27 core_clk
+core_rst_n    every entry, the store count, the window,      30 ns: 30 core_clk
               the pipelines, ``CONTROL`` and the counters    and 6 ring_clk cycles
 ring_rst_n    the ring port's request, response and          20 ns: 4 ring_clk
-              handshake state                                and 18 core_clk cycles
+              handshake state                                and 20 core_clk cycles
 ============  =============================================  ==================
 
 While a reset is applied and until its domain has left reset, no port accepts
@@ -379,10 +381,14 @@ not have taken effect, and a request answered with an error because of a core
 reset may have been performed before the reset cleared the registers.
 
 The core reset must last until the ring half has seen the core's in-reset bit
-and lowered ``ring_req_ready``: up to three core cycles through the reset
-synchronizer and the in-reset register, then up to three ring cycles through
-the synchronizer and one for the registered ready, 24.4 ns in the worst case.
-The minimum of 30 ns leaves a ring cycle in hand.
+and lowered ``ring_req_ready``. The pin is sampled by the first flop of the
+reset synchronizer, the second flop raises the core reset, and the in-reset
+register follows one core cycle later. The in-reset bit then passes the two
+flops of the ring half's synchronizer, and ``ring_req_ready`` falls one ring
+cycle after that. With one more cycle of each clock for an edge that a first
+flop fails to capture, the path takes at most four core and four ring cycles,
+4 x 1.000 + 4 x 5.0 = 24.0 ns (24.4 ns at 1.111 ns). The minimum of 30 ns is
+kept, and it leaves more than a ring cycle in hand at either core clock.
 
 Where requests meet
 -------------------

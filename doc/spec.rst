@@ -6,8 +6,10 @@ sits between rename and the eight vector lanes, holds 128 instructions of up to
 64 element groups each, and commits up to eight groups per cycle in program
 order. It returns old physical registers to rename, holds fences and ordered
 stores until older stores are acknowledged, and reports a precise fault state
-to the scalar core. It is one flat block in ASAP7, clocked at 0.9 GHz
-(1.111 ns), with eight register-file macros.
+to the scalar core. It is one flat block in ASAP7, clocked at 1.0 GHz
+(1.000 ns), with eight register-file macros. The same block also serves the
+0.9 GHz part of the requirements, because every port budget is given in ps
+from the clock edge and a longer period only adds slack.
 
 What is seen at the ports and in the control registers is specified in the
 companion document, *VROB interface*. This document is the plan: units,
@@ -22,7 +24,7 @@ Names
 item                                name
 ==================================  ============================================
 sign-off level (one, flat)          ``vrob``, limits in ``signoff/vrob.limits.toml``
-clocks (SDC name equals the port)   ``core_clk`` 1.111 ns, ``ring_clk`` 5.0 ns
+clocks (SDC name equals the port)   ``core_clk`` 1.000 ns, ``ring_clk`` 5.0 ns
 resets                              ``core_rst_n``, ``ring_rst_n``
 modes                               ``func``, ``shift``
 sizing parameter                    ``WINDOW_DEPTH``, head-window entries
@@ -135,15 +137,34 @@ faults in group 0 above element 0 is counted. The flush discards the faulting
 entry and every younger entry. Entries that retired before the fault keep their
 release state.
 
+Rates kept by any restructuring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline may be changed for timing, for example by moving logic across a
+register or by adding a stage to the report path, only while these hold:
+
+- Eight groups commit per cycle over the head and the entry after it
+  (``commit_groups_per_cycle``).
+- Two instructions of up to four groups retire per cycle.
+- The commit decision takes one cycle.
+- A report at the lane pins puts its entry's tag 0 on the release pins within
+  7 cycles (``report_to_release_cycles``). The stages listed above take 5.
+
+Every port also keeps the behaviour that *VROB interface* gives it. A register
+added to the ``lane_ready`` loop would make a lane see its stall a cycle later
+and overrun the two-entry skid buffer, so it is an interface change. A new
+stage or bypass in report cycles 0 to 3 must be added to the pipeline model
+(*VROB protocol models*) and checked with ``make model``.
+
 Memories
 --------
 
 All memories are ``fakeregfile`` macros of the ASAP7 platform. Each has one
 read port and one masked write port, both clocked by ``core_clk``. Read data
 appears 218 ps after the read clock on a typical-only view, which is derated by
-10% at sign-off. A read and a write of one row at the same edge return the old
-data. The models are the project's own, because the platform's have other
-ports.
+10% at sign-off, to 240 ps. A read and a write of one row at the same edge
+return the old data. The models are the project's own, because the platform's
+have other ports.
 
 =================================  ==================  =====  ===================  ==================
 memory                             macro               count  written by           read by
@@ -170,7 +191,7 @@ Clocks, resets and test
 ============  ========  =======  ===================================================
 clock         period    mode     what it clocks
 ============  ========  =======  ===================================================
-core_clk      1.111 ns  func     everything but the ring half of the ring port
+core_clk      1.000 ns  func     everything but the ring half of the ring port
 ring_clk      5.0 ns    func     the ring half of the ring port, asynchronous
 both          10 ns     shift    every scan chain, at 100 MHz
 ============  ========  =======  ===================================================
@@ -188,7 +209,9 @@ and held data. The minimum length of each reset is given in *VROB interface*,
 Resets. It is set by the slower clock, because the other domain must sample
 the in-reset bit through its synchronizer. The ring reset needs two ring
 cycles and is given 20 ns. The core reset must outlast the path to the ring
-half's registered ready, 24.4 ns at worst, and is given 30 ns.
+half's registered ready, which takes four core and four ring cycles at worst
+(4 x 1.000 + 4 x 5.0 = 24.0 ns, and 24.4 ns at 1.111 ns). It is given 30 ns,
+the same as in release 1.1, so the figure at the pins does not change.
 
 Full scan replaces every flop. ASAP7's scan flop (``SDFH``) has only an
 inverted output, so the chains invert. Seven chains run on ``core_clk`` and one
@@ -218,19 +241,33 @@ Timing budgets
 --------------
 
 The budgets below follow from the targets of the requirements. Port delays
-count from the mean clock arrival at the registers.
+count from the mean clock arrival at the registers, and the port budgets in ps
+are the same as in release 1.1.
+
+A register-to-register path on ``core_clk`` has 1000 - 30 = 970 ps after the
+setup uncertainty. An input with a budget of B ps leaves 1000 - B - 30 ps to
+its input register, so the lane inputs get 1000 - 610 - 30 = 360 ps. An output
+with a budget of B ps leaves the same 1000 - B - 30 ps from the clock to the
+pin. The ring port is timed on the 5000 ps ``ring_clk`` and the scan ports on
+the 10000 ps shift clock in the same way. The macro Liberty views
+(``fakeregfile_64x64`` and ``fakeregfile_128x64``) give a flat read of 0.218 ns
+from ``rclk`` to ``rdata_out`` at every slew and load, at the typical corner
+only. With the 10% macro derate this is 218 x 1.10 = 239.8 ps, taken as
+240 ps, which leaves 970 - 240 = 730 ps from the read clock to a register. The
+figures do not include the capture flop's setup time or the 5% OCV, which
+static timing adds.
 
 ==========================  ==========  ===========================================
 path                        budget      inside the block
 ==========================  ==========  ===========================================
-register to register        1111 ps     1081 ps after 30 ps setup uncertainty
-dispatch input              500 ps      581 ps to the input register
-lane input                  610 ps      471 ps to the input register
-store acknowledge, flush    550 ps      531 ps to the input register
-release, commit output      450 ps      631 ps from the clock to the pin
-precise state output        550 ps      531 ps from the clock to the pin
+register to register        1000 ps     970 ps after 30 ps setup uncertainty
+dispatch input              500 ps      470 ps to the input register
+lane input                  610 ps      360 ps to the input register
+store acknowledge, flush    550 ps      420 ps to the input register
+release, commit output      450 ps      520 ps from the clock to the pin
+precise state output        550 ps      420 ps from the clock to the pin
 ring port, in and out       2000 ps     2970 ps on ``ring_clk``
-macro read to register      1081 ps     841 ps after the 240 ps derated read
+macro read to register      970 ps      730 ps after the 240 ps derated read
 scan shift, every port      3000 ps     6970 ps at 100 MHz
 ==========================  ==========  ===========================================
 
@@ -288,10 +325,12 @@ power. Static drop is proportional to current, so the sign-off limit is 2.4%
 at the power-virus power itself. The power virus is the bench run
 ``+test=workload``. The macros have no characterized power and are charged
 1.2 mW per 64x64 and 2.0 mW per 128x64, as estimates, so the macro row draws
-12.8 mW. At 0.7 V and 1.25 times that power a 128x64 macro draws 3.6 mA, which
-sets the size of its vias. The macro row gets its own grid (M5 at 2 um pitch or
-less over the macros' M4 pins), because it draws far more power per area than
-the logic.
+12.8 mW. These are full-rate figures for the 0.9 GHz part, and the sign-off
+charges them as they stand. Scaled to full rate at 1.0 GHz, a 128x64 macro
+draws 2.0 x 1.111 = 2.222 mW, and at 0.7 V and 1.25 times that power 2.222 x
+1.25 / 0.7 = 3.97 mA (3.6 mA at 0.9 GHz). The vias were sized for 3.6 mA,
+and their check at 3.97 mA belongs to the 1.0 GHz release. The macro row gets its own grid (M5 at 2 um pitch or less over the
+macros' M4 pins), because it draws far more power per area than the logic.
 
 The design aims at 1.6% per rail at the power-virus power, two thirds of the
 limit, to leave margin for the estimated macro power. A hot spot is a 10 x 10

@@ -17,11 +17,12 @@ file and writes none.
 Timing of a cycle
 -----------------
 
-The core clock runs at the period given by ``+period_ns`` (1.111 ns when
-absent) and the ring clock at 5.0 ns, with unrelated phases. Every input is
-driven 0.1 ns after a rising edge of its clock, and every port is sampled
-0.1 ns before the next rising edge, so RTL and netlist runs see the same
-values. The reset pins are asynchronous. Their edges are placed at least
+The core clock runs at the period given by ``+period_ns`` and the ring clock
+at 5.0 ns, with unrelated phases. The sign-off passes the period of the first
+clock in ``design.json`` (1.000 ns). Without the plusarg the bench uses
+1.111 ns, the period of the 0.9 GHz part. Every input is driven 0.1 ns after
+a rising edge of its clock, and every port is sampled 0.1 ns before the next
+rising edge, so RTL and netlist runs see the same values. The reset pins are asynchronous. Their edges are placed at least
 30 ps away from the edges of both clocks, again so that RTL and netlist
 agree.
 
@@ -255,7 +256,7 @@ sign-off:
 
    verilator --binary --timing -Wno-fatal --top-module vrob_tb \
        tb/*.sv rtl/*.v rtl/macros/*.v ICG_MODEL.v -Mdir build/tb/obj
-   build/tb/obj/Vvrob_tb +test=fence +period_ns=1.111
+   build/tb/obj/Vvrob_tb +test=fence +period_ns=1.000
 
 The last line is ``BENCH PASS`` or ``BENCH FAIL``. To follow the model, add
 ``+trace_from=N +trace_to=M``, which prints every dispatch, report,

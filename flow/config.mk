@@ -33,7 +33,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Corners for placement and repair
 export CORNERS = slow fast

@@ -61,20 +61,20 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core crossing
 # Bound the request and ring-reset levels into their core synchronizers to one core period, without clock latency, and drop the hold checks: the levels are asynchronous to core_clk.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {ring/regs/request_sync/first*/D ring/regs/ring_reset_sync/first*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {ring/regs/request_sync/first*/D ring/regs/ring_reset_sync/first*/D}]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {ring/regs/request_sync/first*/D ring/regs/ring_reset_sync/first*/D}]
 # Bound the held request fields to one core period and drop their hold checks: they stay stable from before the request level rises until the acknowledge returns, and the core half reads them only under the synchronized request.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {ring/port/request_write* ring/port/request_addr* ring/port/request_wdata*}] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {ring/port/request_write* ring/port/request_addr* ring/port/request_wdata*}] -to [get_clocks core_clk]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_cells {ring/port/request_write* ring/port/request_addr* ring/port/request_wdata*}] -to [get_clocks core_clk]
 
 # Core to ring crossing
 # Bound the acknowledge and core-reset levels into their ring synchronizers to one core period, without clock latency, and drop the hold checks: the levels are asynchronous to ring_clk.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {ring/port/acknowledge_sync/first*/D ring/port/core_reset_sync/first*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {ring/port/acknowledge_sync/first*/D ring/port/core_reset_sync/first*/D}]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {ring/port/acknowledge_sync/first*/D ring/port/core_reset_sync/first*/D}]
 # Bound the held response fields to one core period and drop their hold checks: they stay stable from before the acknowledge rises until the next request, and the ring half reads them only under the synchronized acknowledge.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {ring/regs/response_error* ring/regs/response_rdata*}] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {ring/regs/response_error* ring/regs/response_rdata*}] -to [get_clocks ring_clk]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_cells {ring/regs/response_error* ring/regs/response_rdata*}] -to [get_clocks ring_clk]

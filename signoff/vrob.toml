@@ -108,3 +108,8 @@ built = "build/views/vrob_*.sdc"
 [[rebuilt]]
 committed = "views/vrob_*.txt"
 built = "build/views/vrob_*.txt"
+
+# Grade of the 1.0 GHz release: core_clk at 1.000 ns
+[[goal]]
+figure = "period_ns"
+max = 1.0

@@ -16,6 +16,14 @@ them, the signal wires on M2 to M7.
 
 ## Status
 
+**Main is in progress** toward release 2.0, a 1.0 GHz grade of the block
+(`core_clk` at 1.000 ns at SS) that drops in for release 1.1 with the same
+outline, pins, port budgets and modes. **Release 1.1 is the current release.**
+On main, the specification, `design.json`, the constraints and the flow give
+1.000 ns, so `make signoff` on main builds and judges the 1.0 GHz grade, which
+is not closed yet. The figures in the table below are those of the releases,
+at 1.111 ns. The work on the grade is recorded in `runs/` from run r25 on.
+
 **Release 1.1** is commit d8d6cfd, built and signed off by run r24 from a
 clean clone at 6 threads: an uninterrupted `make signoff
 SIGNOFF_ARGS=--record` (3 hours 21 minutes) ended with **SIGNOFF PASS** (29 checks
