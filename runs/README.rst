@@ -37,6 +37,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 `r22-release`_              2026-12-25  94a77e3                     6 + ECO (GDS)  +22.1     0          +4.6      0         0    7,479      55,443     52.3%
 `r23-power`_                2026-12-25  602f9b2                     6 + ECO (GDS)  +21.1     0          +5.2      0         0    7,369      54,406     51.7%
 `r24-release`_              2026-12-25  d8d6cfd                     6 + ECO (GDS)  +21.1     0          +5.2      0         0    7,369      54,406     51.7%
+`r25-baseline`_             2026-12-25  d8d6cfd at 1000 ps          timing only    -89.9     -58,894    \-        \-        \-   \-         \-         \-
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -63,6 +64,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r22-release: r22-release.rst
 .. _r23-power: r23-power.rst
 .. _r24-release: r24-release.rst
+.. _r25-baseline: r25-baseline.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
