@@ -279,3 +279,84 @@ so every row below is open until the run or test named in it has passed.
        new stage or bypass.
      - this table and the specification's 1.000 ns tables; ``make model``
        after each new stage or bypass (open)
+
+Review of the lane buffer change
+--------------------------------
+
+The first RTL change of the 1.0 GHz grade keeps the oldest accepted report of
+each lane in its own register (the offer) and at most one report behind it,
+in place of the input register and the two-entry skid buffer, and shifts
+every window slot to the head's commit point before the head is selected. The
+lane buffer change and a per-entry compare of the lowest faulting group were
+reviewed with the requirements, the specification at 1.000 ns and the change
+alone. The review proved the old and new lane buffers equal at
+``lane_ready``, ``report_valid`` and ``report`` by k-induction (SymbiYosys
+with z3, each clock gate modelled as a clock enable, any pin, flush, reset and
+take), also proved that no more than two reports are ever held, ran
+1,000,000 random cycles and eleven directed cases against the old buffer
+without a mismatch, and proved the per-entry compare equal to the
+coalescer's. The proof files are the review's own and are not part of the
+repository. The shift before the select was not reviewed, because it changes
+no stage, bypass or loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The lane pins now pass two multiplexer levels before the offer flop,
+       and each pin also loads the second row, where the specification gave
+       the pin buffer, the wire and the flop alone within 360 ps.
+     - medium
+     - The specification gives the multiplexer levels. The lane input paths
+       are timed at the slow corner in every trial.
+     - lane input slack in each trial's run record (open)
+   * - R2
+     - Under the power virus every lane reports and every report is taken,
+       so the second row's gate opens in every cycle and loads pin data that
+       is never read (1,000 loads in 1,000 streaming cycles on one lane,
+       against none for the old skid rows).
+     - medium
+     - Accepted. A take term in the gate's enable would put the late
+       ``report_take`` back on the loop that this change shortens. The power
+       is reported against release 1.1.
+     - power report of the 1.0 GHz release (open)
+   * - R3
+     - ``report_take`` now drives about 37 loads per lane (the offer's
+       multiplexer selects, the valid bits and ready) against about four.
+     - low
+     - The timing of the path from the coalescer through ``report_take`` to
+       the offer register is read in each trial.
+     - lane family in each trial's run record (open)
+   * - R4
+     - The specification's unit table and flop counts still described the
+       input register and skid buffer.
+     - low
+     - The unit table, the latency table's wording and the lane input
+       sentence were updated. The flop count is taken from the netlist.
+     - this specification; the scan flop count in the timing report
+   * - R5
+     - The per-entry compare of the lowest faulting group left a survivor
+       in the ``--seed 2`` draw (bit 4 of the staged group stuck at 1 in
+       entry 124's copy), because a mutant in one of 128 copies is reached
+       only by two faults in that one entry.
+     - high
+     - Not taken. A restructuring must be one that the locked runs observe,
+       so the staged fault entry's path into the lowest-group flops is left
+       to the cells and the clock.
+     - ``signoff run --only coverage,mutants --seed 2`` on the change
+   * - R6
+     - Two mutants of the new lane buffer survive (``signoff/pending``):
+       ``flush`` stuck at 0 in the ready flop, and the clock inverted at the
+       second row's gate. Neither is reached by a locked run.
+     - high
+     - Kept as pending rows that name the test the bench needs. No release
+       is built on this RTL until the bench has those tests. Trials at
+       placement and global route still judge the change.
+     - ``signoff run --only coverage,mutants`` with the default draw and
+       ``--seed 2``

@@ -41,19 +41,27 @@ of seven. They are kept for a register that placed timing may need.
 Lane input
 ----------
 
-Each lane has its own ``vrob_lane_buffer``. The input register takes the pins
-every cycle without logic in front of it, together with the ``lane_ready``
-value that was shown, so a report is live only if ready was high when it
-arrived. Behind it is a two-entry skid buffer. The coalescer sees the oldest
-report of the lane: the skid head if the skid is not empty, otherwise the
-input register.
+Each lane has its own ``vrob_lane_buffer``. A report that arrives with
+``lane_ready`` high goes straight into the offer register, or into the row
+behind it when the offer is still held, through a two-input multiplexer. The
+coalescer sees the offer register and its valid bit directly, so no count or
+select lies between the lane's flops and the coalescer's pick. The late
+``report_take`` chooses only whether the offer keeps its value or takes the
+row behind it (or the pins), and it clears the valid bits.
 
-``lane_ready`` is a flop, and it is high only when the skid buffer will be
-empty after this cycle. A report accepted in the last cycle with ready high is
-in the input register while ready falls, and may be stalled there, so the
-buffer must still have room for it and for the one behind it. Two entries
-cover exactly this case. Under the workload no lane is stalled, so ready stays
-high.
+``lane_ready`` is a flop, and it is high only when nothing will be held after
+this cycle. A report accepted in the last cycle with ready high may be refused
+while ready falls, so the lane must still have room for it and for the one
+behind it. Two rows cover exactly this case, and no more than two accepted
+reports are ever waiting. Under the workload no lane is stalled, so ready
+stays high.
+
+Release 1.1 held the same reports in an input register that took the pins
+every cycle and a two-entry skid buffer behind it, with the skid head or the
+input register offered by a count. The two forms show the same reports in the
+same cycles at every pin. The 1.0 GHz grade takes the second, because the
+count's select and the skid rows' clock-gate enables lay on the block's
+slowest loop, from the lane through the coalescer's pick back to the lanes.
 
 Coalescer
 ---------
@@ -63,8 +71,8 @@ lane nearest a rotating pointer wins, and every lane that reports the same
 entry is merged into one 64-bit group mask. The pointer advances by one lane
 every cycle, so each lane is first in priority once in eight cycles, and a
 lane at the front of priority is always taken. A report therefore waits at
-most eight cycles for its turn, and the report behind it in the skid buffer at
-most eight more, which gives the 16-cycle bound of the interface.
+most eight cycles for its turn, and the report behind it in the lane's second
+row at most eight more, which gives the 16-cycle bound of the interface.
 
 Among the merged lanes at most one faulting report is taken, again the one
 nearest the pointer. The other faulting lanes stall. The group mask of the
@@ -293,8 +301,8 @@ pointer and the refill read pointer return to the head, and the window, the
 queue, the reads in flight, the coalescer stage and the lane buffers are
 cleared. Writes of the flush cycle are dropped. The lane buffers still offer
 their reports in the flush cycle, and the coalescer drops every report that it
-takes then, so the flush reaches the lane buffers only at their skid count and
-ready flops. The drain pointer, the tag-0 flags and the store count are left
+takes then, so the flush reaches the lane buffers only at their valid bits, the
+offer's multiplexer and the ready flop. The drain pointer, the tag-0 flags and the store count are left
 alone, so tags of retired entries are still returned.
 
 Allocator
@@ -350,8 +358,7 @@ coalescer write stage             an entry was picked                       177
 per-entry dispatch fields         dispatch to the entry, or reset           30
 fault and release flags of        dispatch, reset, a fault record or a      64
 eight entries                     tag release to one of the eight
-lane skid first row               pop, or a push into the empty buffer      34
-lane skid second row              a report arriving behind one held report  34
+lane second row                   the offer is held and the row is free     34
 refill read in flight             a read issued to the bank                 154
 precise report fields             the report is presented                   96
 ================================  ========================================  =====
@@ -365,13 +372,14 @@ The fault and release flags share one gate among eight entries (the entry
 number's upper four bits), which keeps the gate count and the clock tree
 small, so the gate opens for any event of the eight. Its enable also takes
 any fault record before the compare with the entry's lowest recorded group,
-because that compare lies on the slowest path of the block. The fresh flag
+because that compare lies on a slow path of the block. The fresh flag
 stays ungated, because its clear comes late in the cycle from the lane pick
-and would miss the gate's setup. The first skid row and the read in flight
-load exactly when their gate opens, which takes the late ``report_take`` off
-the rows' data inputs. The second skid row loads on every report that
-arrives behind one held report, taken or not, because it is read only once a
-second report is held.
+and would miss the gate's setup. The read in flight loads exactly when its
+gate opens, which takes a late select off the rows' data inputs. The lane's
+second row loads the pins in every cycle in which the offer is held and the
+row is free, whether a report arrives or not, because it is read only once its
+valid bit is set. Its gate opens on flops alone, so the late ``report_take``
+reaches no gate enable in the lane.
 
 Size
 ----

@@ -44,8 +44,8 @@ unit               module                 job
 =================  =====================  =====================================
 allocator          ``vrob_alloc``         tail pointer, per-entry status flops,
                                           payload and old-tag writes
-lane input         ``vrob_lane_buffer``   lane input register and two-entry skid
-                                          buffer, one per lane
+lane input         ``vrob_lane_buffer``   offer register and one row behind it,
+                                          one per lane
 coalescer          ``vrob_coalesce``      merges the reports for one even and one
                                           odd entry into one masked write per bank
 head window        ``vrob_window``        done and fault rows of the
@@ -99,7 +99,7 @@ hand against the bound of seven:
 =====  ===================================================================
 cycle  stage
 =====  ===================================================================
-0      report at the lane pins, captured in the lane input register
+0      report at the lane pins, captured in the lane's offer register
 1      coalesce: decode, merge per entry, select banks, match the window
 2      window row update, masked bank write
 3      can-no-longer-fault per entry and its prefix over the window
@@ -271,8 +271,9 @@ macro read to register      970 ps      730 ps after the 240 ps derated read
 scan shift, every port      3000 ps     6970 ps at 100 MHz
 ==========================  ==========  ===========================================
 
-Every port is registered right behind the pin, so the lane inputs, with the
-smallest budget, see only the pin buffer, the wire and the input flop.
+Every port is registered right behind the pin. The lane inputs, with the
+smallest budget, see only the pin buffer, the wire, the two multiplexer levels
+in front of the offer register and the flop.
 
 Floorplan
 ---------

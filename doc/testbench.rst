@@ -244,6 +244,18 @@ line 206                       head is cleared when release steps    ahead of th
                                                                      does not change.
 =============================  ====================================  ==============================================
 
+The lane buffer of the 1.0 GHz grade adds two survivors, listed in
+``signoff/pending`` with the test that each needs. With the default draw, the
+clock inverted at the second row's gate (``link[*].buffer/behind_gate``)
+survives: the row then loads the pins at the falling edge, and since it is
+read only in cycles in which it does not load and every input is driven
+0.1 ns after the rising edge, no RTL run can show it. With ``--seed 2``,
+``flush`` stuck at 0 in the ready flop survives: ``lane_ready`` then rises one
+cycle later after a flush that found a report held, and no run checks
+``lane_ready`` in that cycle. Both draws passed the bars (two of 30 and three
+of 20 in control logic with the default draw, two and two with
+``--seed 2``).
+
 Running one run
 ---------------
 

@@ -48,8 +48,6 @@ module vrob_commit #(
 
     // Select the head and the entry after it
     reg         head_loaded;
-    reg  [63:0] head_done;
-    reg  [63:0] head_fault;
     reg  [6:0]  head_groups;
     reg  [2:0]  head_class;
     reg  [7:0]  head_dest;
@@ -64,8 +62,6 @@ module vrob_commit #(
         integer slot;
 
         head_loaded = 1'b0;
-        head_done = 64'd0;
-        head_fault = 64'd0;
         head_groups = 7'd0;
         head_class = 3'd0;
         head_dest = 8'd0;
@@ -77,8 +73,6 @@ module vrob_commit #(
         next_dest = 8'd0;
         for (slot = 0; slot < WINDOW_DEPTH; slot = slot + 1) begin
             head_loaded = head_loaded | (head_select[slot] & slot_loaded[slot]);
-            head_done = head_done | ({64{head_select[slot]}} & slot_done[64*slot +: 64]);
-            head_fault = head_fault | ({64{head_select[slot]}} & slot_fault[64*slot +: 64]);
             head_groups = head_groups | ({7{head_select[slot]}} & slot_groups[7*slot +: 7]);
             head_class = head_class | ({3{head_select[slot]}} & slot_class[3*slot +: 3]);
             head_dest = head_dest | ({8{head_select[slot]}} & slot_dest[8*slot +: 8]);
@@ -98,18 +92,33 @@ module vrob_commit #(
     // of the cycle for the shift below.
     reg [6:0] head_point;
 
+    // Shift every slot to the commit point, then select the head
+    // The shift needs only flops, so it runs beside the head select, which
+    // then picks eight bits and one fault bit per slot instead of whole rows.
+    reg [7:0]  head_shifted;
+    reg        head_fault_point;
+
+    always @* begin : shift_slots
+        integer slot;
+        reg [63:0] shifted;
+
+        head_shifted = 8'd0;
+        head_fault_point = 1'b0;
+        for (slot = 0; slot < WINDOW_DEPTH; slot = slot + 1) begin
+            shifted = (slot_done[64*slot +: 64] & ~slot_fault[64*slot +: 64]) >> head_point;
+            head_shifted = head_shifted | ({8{head_select[slot]}} & shifted[7:0]);
+            head_fault_point = head_fault_point | (head_select[slot] & slot_fault[64*slot + head_point[5:0]]);
+        end
+    end
+
     // Leading committable groups from the head's commit point
-    wire [63:0] head_clean;
-    wire [63:0] head_shifted;
     wire [6:0]  head_remaining;
     wire        head_stopped;
     reg  [7:0]  head_lead;
     reg  [7:0]  next_lead;
 
-    assign head_clean = head_done & ~head_fault;
-    assign head_shifted = head_clean >> head_point;
     assign head_remaining = head_groups - head_point;
-    assign head_stopped = head_loaded & (head_point < 7'd64) & head_fault[head_point[5:0]];
+    assign head_stopped = head_loaded & (head_point < 7'd64) & head_fault_point;
 
     always @* begin : lead_scan
         integer index;

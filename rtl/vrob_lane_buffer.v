@@ -1,4 +1,4 @@
-// Lane input register and skid buffer
+// Lane input and skid buffer
 
 module vrob_lane_buffer (
     input  wire        clk,
@@ -19,100 +19,81 @@ module vrob_lane_buffer (
     input  wire        report_take
 );
 
-    // Input register
-    reg        input_valid;
-    reg        input_shown;
-    reg [33:0] input_report;
-
-    // Skid buffer, first is older
-    reg [1:0]  skid_count;
-    reg [33:0] skid_first;
-    reg [33:0] skid_second;
+    // Oldest report and the one behind it
+    // Ready falls as soon as one report is held past its first cycle, so at
+    // most two accepted reports are ever waiting, and the oldest always sits
+    // in its own register with nothing between it and the coalescer.
+    reg        offer_valid;
+    reg [33:0] offer;
+    reg        behind_valid;
+    reg [33:0] behind;
 
     reg        ready;
 
-    wire input_live;
-    wire push;
-    wire pop;
-    wire [1:0] count_next;
+    wire [33:0] pin_report;
+    wire        arrival;
 
-    // Capture the pins
+    assign pin_report = {pin_entry, pin_group, pin_fault, pin_element, pin_cause};
+    assign arrival = pin_valid & ready;
+
+    assign report_valid = offer_valid;
+    assign report = offer;
+
+    // Keep the offer unless it is taken or flushed
+    // The late report_take is the last select, so the coalescer's pick
+    // reaches only this multiplexer.
+    wire        offer_held;
+    wire [33:0] offer_refill;
+
+    assign offer_held = offer_valid & ~flush;
+    assign offer_refill = (behind_valid & ~flush) ? behind : pin_report;
+
     always @(posedge clk) begin
-        input_report <= {pin_entry, pin_group, pin_fault, pin_element, pin_cause};
+        offer <= (offer_held & ~report_take) ? offer : offer_refill;
     end
 
+    // Load the second row from the pins while it is free
+    // Its gate opens on flops alone, and a load that no valid bit follows is
+    // never read.
+    wire behind_load;
+    wire behind_clk;
+
+    assign behind_load = offer_valid & ~behind_valid;
+
+    vrob_clock_gate behind_gate (
+        .clk         (clk),
+        .enable      (behind_load),
+        .test_enable (scan_enable),
+        .gated_clk   (behind_clk)
+    );
+
+    always @(posedge behind_clk) begin
+        behind <= pin_report;
+    end
+
+    // Track the two valid bits
+    // A report that arrives in the flush cycle is kept, because the lane
+    // sent it after the flush.
     always @(posedge clk) begin
         if (reset) begin
-            input_valid <= 1'b0;
-            input_shown <= 1'b0;
+            offer_valid <= 1'b0;
+            behind_valid <= 1'b0;
+        end else if (flush) begin
+            offer_valid <= arrival;
+            behind_valid <= 1'b0;
         end else begin
-            input_valid <= pin_valid;
-            input_shown <= ready;
+            offer_valid <= arrival | (report_take ? behind_valid : offer_valid);
+            behind_valid <= ~report_take & (behind_valid | (offer_valid & arrival));
         end
     end
 
-    // Offer the oldest report
-    // The flush is left out here because the coalescer drops every report
-    // that it takes in the flush cycle, and the skid empties at that edge.
-    assign input_live = input_valid & input_shown;
-    assign report_valid = (skid_count != 2'd0) | input_live;
-    assign report = (skid_count != 2'd0) ? skid_first : input_report;
-
-    // Park what was not taken
-    assign push = input_live & ((skid_count != 2'd0) | ~report_take);
-    assign pop = (skid_count != 2'd0) & report_take;
-    assign count_next = skid_count + {1'b0, push} - {1'b0, pop};
-
-    always @(posedge clk) begin
-        if (reset | flush) begin
-            skid_count <= 2'd0;
-        end else begin
-            skid_count <= count_next;
-        end
-    end
-
-    // Gate each skid row on its load
-    // The first row loads on a pop, or on a push into the empty buffer, with
-    // the late report_take as the last select. The second row loads on every
-    // report that arrives behind one held report, taken or not, because it is
-    // read only once a second report is held.
-    wire first_load;
-    wire second_load;
-    wire first_clk;
-    wire second_clk;
-
-    assign first_load = report_take ? (skid_count != 2'd0) : (input_live & (skid_count == 2'd0));
-    assign second_load = input_live & (skid_count == 2'd1);
-
-    vrob_clock_gate first_gate (
-        .clk         (clk),
-        .enable      (first_load),
-        .test_enable (scan_enable),
-        .gated_clk   (first_clk)
-    );
-
-    vrob_clock_gate second_gate (
-        .clk         (clk),
-        .enable      (second_load),
-        .test_enable (scan_enable),
-        .gated_clk   (second_clk)
-    );
-
-    always @(posedge first_clk) begin
-        skid_first <= (skid_count == 2'd2) ? skid_second : input_report;
-    end
-
-    always @(posedge second_clk) begin
-        skid_second <= input_report;
-    end
-
-    // Accept only into an empty buffer, because the report taken in the
-    // cycle that ready falls must still find a place.
+    // Accept only when nothing is held after this cycle, because the report
+    // taken in the cycle that ready falls must still find a place.
     always @(posedge clk) begin
         if (reset) begin
             ready <= 1'b0;
         end else begin
-            ready <= (count_next == 2'd0) | flush;
+            ready <= flush | (~behind_valid & (~offer_valid | report_take));
         end
     end
 
