@@ -479,7 +479,13 @@ into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
    its LVT twin (``flow/eco_power.tcl``), and keeps a swap only when every pin
    it moves keeps 30 ps of setup, 10 ps of hold (the macro inputs their extra
    margin) and every slew, capacitance and fanout limit. Swaps on the worst
-   path are undone while setup is below its level before the swaps. The twins
+   path are undone while setup is below its level before the swaps. The
+   guard reads setup by a path search at the slow corner, because OpenSTA's
+   incremental worst slack kept a stale entry after the swaps: on r24's input
+   it read -439.2 ps, the bare arrival at one scan input whose paths had
+   +931.4 ps, and 31 swaps were undone on it. The path search read +24.6 ps
+   there and undid none (a run of the power step alone on r24's routed
+   database, not a full ECO). The twins
    share their LEF apart from the implant layer, so no wire moves, which is
    why the step runs after the route and outside the incremental global
    route. Clock cells, registers, gates, tie cells and cells on nets from

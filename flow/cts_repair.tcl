@@ -149,7 +149,7 @@ lappend report {*}[vrob_slack_lines "after repair"]
 # The functional constraints hold scan_en at 0, which leaves the shift paths of the gated registers and the scan_en
 # tree itself out of hold repair. Free it for one hold repair, as an input at the mean clock arrival with no delay.
 # Its setup is left out meanwhile: the tester drives scan_en at the 10 ns shift period, where the shift constraints
-# time it, not at the functional 1,111 ps, where its tree would read some -680 ps and hold repair would refuse to add
+# time it, not at the functional period, where its tree read some -680 ps at 1,111 ps and hold repair would refuse to add
 # delay on the paths that share it.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]

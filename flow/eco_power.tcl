@@ -42,6 +42,26 @@ proc vrob_recovery_fits {inst pins before setup_margin hold_floor} {
     return 1
 }
 
+# Return the worst setup path end at the slow corner
+# Search the paths of every group, because the incremental worst slack (sta::worst_slack_cmd and worst_slack_scene)
+# can keep a stale entry after replace_cell. On the input of run r24 it read -439.2 ps after the swaps, which was the
+# bare arrival at a scan input whose paths had +931.4 ps.
+proc vrob_worst_setup_end {} {
+    if {[catch {sta::find_scene slow} scene] || $scene eq "NULL" || $scene eq ""} {
+        error "power recovery: no slow corner to guard the setup slack"
+    }
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+            set worst $path_end
+        }
+    }
+    if {$worst eq ""} {
+        error "power recovery: no constrained setup path at the slow corner"
+    }
+    return $worst
+}
+
 # Count the SLVT share of the standard cells
 proc vrob_slvt_share {} {
     set cells 0
@@ -114,7 +134,7 @@ proc vrob_recover_power {setup_margin hold_floor downsize} {
     puts "Power recovery: [llength $candidates] candidates with at least [expr {2 * $setup_margin}] ps of setup slack"
 
     # Swap the cells with the most slack first
-    set wns_before [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set wns_before [expr {1e12 * [[vrob_worst_setup_end] slack]}]
     set swapped {}
     set originals {}
     set tried 0
@@ -149,16 +169,21 @@ proc vrob_recover_power {setup_margin hold_floor downsize} {
     set floor [expr {min($wns_before, $setup_margin)}]
     set undone 0
     for {set round 1} {$round <= 50} {incr round} {
-        set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+        if {$round == 1} {
+            set tracked [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+        }
+
+        # Take the pins of the path end before any other timing query, which frees it and crashed the session.
+        set path [vrob_worst_setup_end]
+        set wns [expr {1e12 * [$path slack]}]
+        set pins [lmap point [get_property $path points] {get_property $point pin}]
+        if {$round == 1} {
+            set wns_swapped $wns
+            puts [format "Power recovery: setup WNS %.1f ps at slow after the swaps, at %s (incremental reading %.1f ps)" \
+                $wns [get_full_name [lindex $pins end]] $tracked]
+        }
         if {$wns >= $floor - 0.05} break
         set reverted 0
-        set path {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1] {
-            if {$path eq "" || [get_property $path_end slack] < [get_property $path slack]} {
-                set path $path_end
-            }
-        }
-        set pins [lmap point [get_property $path points] {get_property $point pin}]
         foreach pin $pins {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
@@ -186,6 +211,7 @@ proc vrob_recover_power {setup_margin hold_floor downsize} {
     dict for {kind count} $kinds {
         lappend lines [format "power recovery: %5d cells %s" $count $kind]
     }
+    lappend lines [format "power recovery: setup WNS at slow %.1f ps before the swaps, %.1f ps after them" $wns_before $wns_swapped]
     lappend lines [format "power recovery: %d swaps undone to bring setup back to %.1f ps" $undone $floor]
     lappend lines "power recovery: SLVT before $slvt_before, after [vrob_slvt_share]"
     puts [join $lines "\n"]

@@ -2,6 +2,9 @@
 
 # Return one line of worst and total slack for each corner
 proc vrob_slack_lines {title} {
+    # Find the required times first, because the incremental worst slack can keep a stale entry after replace_cell
+    # (-439.2 ps in the power recovery of run r24, where the paths had +21.1 ps).
+    sta::find_requireds
     set lines {}
     foreach corner [sta::scenes] {
         set scene [sta::find_scene $corner]
