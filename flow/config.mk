@@ -86,6 +86,8 @@ export VROB_RESTITCH_TREE ?= 1
 # Moving the port registers onto buffers one level up (flow/port_clock.tcl) saved 121 hold buffers at the tree step
 # on the release placement, but global route then added 413 on the input ports against 240, so it is off.
 export VROB_PORT_CLOCK ?= 0
+# Setup margin in ps of the repair after global placement, with ideal clocks (flow/place_repair.tcl).
+export VROB_PLACE_SETUP_MARGIN ?= 90
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
 export HOLD_SLACK_MARGIN = 5

@@ -28,10 +28,12 @@ while {[llength $nets]} {
 puts "Scan enable tree: $buffers buffers, $loads loads"
 
 # Repair setup on the placed netlist ahead of detailed placement, which legalizes the new and resized cells
+# Repair to a setup margin with ideal clocks, because the tree and the global routes take 65 to 90 ps from the worst
+# paths at 1.000 ns (run r26), and a repair that stops at zero leaves the staged fault entry's 128-entry read short.
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-repair_timing_helper -setup
+repair_timing_helper -setup -setup_margin $::env(VROB_PLACE_SETUP_MARGIN)
 report_worst_slack -max
 report_tns
 
