@@ -9,8 +9,9 @@ IR_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 IR_PLACED_DIR ?= build/ir_placed
 IR_PLACED_OUT ?= $(IR_PLACED_DIR)/signoff
 IR_PLACED_PNG ?= $(IR_PLACED_DIR)/vrob_placed_ir.png
+IR_MACRO_SCALE ?= 1
 
-.PHONY: ir-hotspots ir-hotspots-test ir-placed ir-try
+.PHONY: ir-hotspots ir-hotspots-test ir-placed ir-scaled ir-try
 
 # List each rail's worst node and hot spots, with the cells in them; without the sign-off's per-instance power the
 # cells are ranked by drive and load
@@ -24,11 +25,28 @@ ir-placed:
 	@test -f $(IR_PLACED_ODB) || { echo "ir-placed: FAIL, no $(IR_PLACED_ODB); run make place first"; exit 1; }
 	@test -f "$(IR_POWER)" || { echo "ir-placed: FAIL, no instance power beside $(IR_DIR); run make signoff first"; exit 1; }
 	mkdir -p $(IR_PLACED_DIR)
-	IR_PLACED_ODB=$(IR_PLACED_ODB) IR_POWER=$(IR_POWER) IR_LIMITS=signoff/vrob.limits.toml \
-		IR_PLACED_OUT=$(IR_PLACED_OUT) VROB_FLOW=flow \
+	IR_PLACED_ODB=$(IR_PLACED_ODB) IR_POWER=$(IR_POWER) IR_LIMITS=signoff/vrob.limits.toml IR_CONFIG=signoff/vrob.toml \
+		IR_PLACED_OUT=$(IR_PLACED_OUT) IR_MACRO_SCALE=$(IR_MACRO_SCALE) \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit scripts/ir_placed.tcl 2>&1 | tee $(IR_PLACED_DIR)/ir_placed.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/ir_map.py --ir $(IR_PLACED_OUT) --config signoff/vrob.toml --die $(IR_DIE) --out $(IR_PLACED_PNG)
+
+IR_SCALED_ODB ?= $(ECO_RESULTS)/6_final.odb
+IR_SCALED_POWER ?= $(IR_POWER)
+IR_SCALED_DIR ?= build/ir_scaled/scale_$(IR_MACRO_SCALE)
+
+# Solve a routed database with the macro estimates times IR_MACRO_SCALE, and list the current through the vias of
+# the macro grid. The cells keep the power of the given workload run.
+ir-scaled:
+	@test -f $(IR_SCALED_ODB) || { echo "ir-scaled: FAIL, no $(IR_SCALED_ODB)"; exit 1; }
+	@test -f "$(IR_SCALED_POWER)" || { echo "ir-scaled: FAIL, no instance power file '$(IR_SCALED_POWER)'"; exit 1; }
+	mkdir -p $(IR_SCALED_DIR)
+	IR_PLACED_ODB=$(IR_SCALED_ODB) IR_POWER=$(IR_SCALED_POWER) IR_LIMITS=signoff/vrob.limits.toml IR_CONFIG=signoff/vrob.toml \
+		IR_PLACED_OUT=$(IR_SCALED_DIR) IR_MACRO_SCALE=$(IR_MACRO_SCALE) IR_EM=1 \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit scripts/ir_placed.tcl 2>&1 | tee $(IR_SCALED_DIR)/ir_scaled.log; \
+		test $${PIPESTATUS[0]} -eq 0 || { echo "ir-scaled: FAIL, see $(IR_SCALED_DIR)/ir_scaled.log"; exit 1; }
+	python3 scripts/ir_map.py --ir $(IR_SCALED_DIR) --config signoff/vrob.toml --die $(IR_DIE) \
+		--out $(IR_SCALED_DIR)/vrob_ir_scaled.png
 
 IR_TRY_ODB ?= $(ECO_RESULTS)/6_final.odb
 IR_TRY_NAME ?= variant
