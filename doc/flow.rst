@@ -298,8 +298,11 @@ Global placement is timing and routability driven at a target density of
 builds the ``scan_en`` buffer tree: it lifts the case analysis that holds
 ``scan_en`` at 0, runs ``repair_design`` so that the 8,779 SE pins get their
 buffers with the placed design, restores the constant and prints the tree's
-size (340 buffers in a trial on r17's placement). It then repairs setup, and detailed placement then legalizes the
-result. ``flow/place_report.tcl`` writes ``placed_timing.txt``: worst setup
+size (340 buffers in a trial on r17's placement). It then repairs setup to a margin of
+``VROB_PLACE_SETUP_MARGIN`` (90 ps) with ideal clocks, and detailed placement then legalizes the
+result. The margin stands for what the tree and the global routes take from the worst paths at
+1.000 ns: in run r26 it took one placement from +23.5 to +92.0 ps for three more cells and no more
+SLVT, and from -55.8 to -18.0 ps before the global-route repair. ``flow/place_report.tcl`` writes ``placed_timing.txt``: worst setup
 and hold slack with ideal clocks, cell count and area, utilization, the SLVT
 share, and the path families within 50 ps of failing, each with its start and end
 registers (bit indices folded) and the units it passes through. The full worst
@@ -551,6 +554,10 @@ target                     what it does                                         
                            routed design's instance power (after ``make signoff``)
 ``make ir-try``            the sign-off's ir check on a routed database whose grid is  10 min
                            rebuilt as ``IR_TRY_MESH`` and ``IR_TRY_M7_OFFSETS`` give
+``make ir-scaled``         the drop of a routed database with the macro estimates      5 min
+                           times ``IR_MACRO_SCALE``, and the macro vias' currents
+``make timing-families``   setup at ``FAMILY_PERIOD_PS`` on a sign-off folder's        2 min
+                           layout and SPEF, grouped into path families by unit
 =========================  ==========================================================  ====================
 
 The times are at 8 threads, those of the later stages from r14. Most of the

@@ -392,6 +392,14 @@ take about 0.27 points off both rails there.
 The drop is counted from the M9 feed points, so the drop of the bumps and the
 package above them is not included.
 
+The macro estimates are full-rate figures of the 0.9 GHz part, and the
+sign-off charges them as they stand. For the 1.0 GHz grade, ``make
+ir-scaled`` gives the project's own estimate with them scaled by 1.111
+(14.22 mW in all). On release 1.1's routed database, with its cells at their
+1.111 ns power, that estimate is VDD 1.11% and VSS 1.22% at the virus (run
+r28), and the worst via of the macro row carries 63.4 uA a cut on V4 against
+57.9 uA at scale 1. The kit gives no current-density limit for the vias.
+
 Hot spots
 ---------
 
