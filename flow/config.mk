@@ -93,6 +93,10 @@ export VROB_PLACE_SETUP_MARGIN ?= 90
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
+# Resistance-aware global route moved the long critical nets onto M6 and M7 and took the worst estimate before repair
+# from -55.8 to -39.9 ps in run r29, at global route only, so it is off until a routed trial has shown its DRC. The
+# routed ECO's incremental global route does not use it yet.
+export ENABLE_RESISTANCE_AWARE ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(VROB_FLOW)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VROB_FLOW)/route_report.tcl
 

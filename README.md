@@ -35,7 +35,8 @@ power (clock, registers and logic) in `+test=workload` from 16.37 to
 register groups that hold in every cycle of the power virus, the macros
 clocked one tree level early, and SLVT cells swapped to LVT in the routed
 ECO. The function is release 1.0's, judged by the same locked testbench.
-Later commits change only documents and the run record.
+The commits after it up to e2cd1a2 change only documents and the run record;
+from c7a373c on, main carries the 1.0 GHz work.
 
 **Release 1.0** is commit 94a77e3, built and signed off by run r22 in the
 same way (`runs/r22-release.rst`): both runs ended with **SIGNOFF PASS**. Its
@@ -86,7 +87,7 @@ note (`doc/release.rst`), and for release 1.1 the power report by group, unit,
 tree level and buffer class, the clock gates, the macro and scan-hop hold
 classes, the Vt swap and the power aim.
 
-Open, with `signoff/pending` empty:
+Open, for releases 1.0 and 1.1:
 - The clock trunk has no non-default rule. r18's rule stalled the router
   because it also doubled the Pad layer's spacing. With double spacing on M4
   to M7 only, the first routing pass took 2.3 times the CPU with more
@@ -109,10 +110,47 @@ Murphi models are cut down (doc/models.rst), the scan simulations use
 zero-delay cells, the DRC deck runs on 40 of the die's 200 windows as the
 sign-off samples them, the LEF abstract blocks every layer over the whole
 block, the channels between the macro pairs have no M7 straps, and the drop
-is analysed statically only. In the routed ECO, the Vt swap's own worst-slack
-reading fell to -439.2 ps after the swaps while the same session's timing
-report and the sign-off give +21.1 ps, so its undo step acts on a reading
-whose cause was not found (`runs/r24-release.rst`).
+is analysed statically only. In the routed ECO of releases 1.0 and 1.1, the
+Vt swap's own worst-slack reading fell to -439.2 ps after the swaps while the
+same session's timing report and the sign-off give +21.1 ps, so 31 swaps were
+undone on a false reading (`runs/r24-release.rst`). The cause, a stale entry
+in OpenSTA's incremental worst slack after `replace_cell`, was found for the
+1.0 GHz work, and main's guard now reads a path search (1896313).
+
+### Release 2.0, the 1.0 GHz grade (in progress on main)
+
+Closed on main, each with its run record:
+- The baseline: release 1.1's routed database timed at 1.000 ns reads WNS
+  -89.9 ps over 1,420 endpoints, with its path families (`make
+  timing-families`, `runs/r25-baseline.rst`).
+- The specification's clock, budget and reset tables at 1.000 ns, the review
+  of the 1.0 GHz plan (G1 to G4) and of the first RTL change in
+  `doc/design_review.rst`.
+- The first RTL change (2901ea6): each lane's oldest report in its own
+  register, so the skid count's select and the clock-gate enable leave the
+  lane loop, and the commit unit's shift ahead of the head select. The bench
+  passes at 1.000 ns (8.0 groups a cycle, 5 cycles, 1.96 retirements), and
+  coverage and mutants pass with two draws.
+- The placement repair margin of 90 ps, which meets the review's rule at
+  placement (+92.0 ps) and global route (+0.1 ps) in run r26.
+- The Vt-swap guard's false reading (cause found, guard fixed).
+- The static drop with the macro estimates scaled to 1.0 GHz, VDD 1.11% and
+  VSS 1.22% on release 1.1's database, and the macro vias' currents
+  (`runs/r28-ir-scaled.rst`).
+
+Open:
+- Two mutants of the new lane buffer survive and are listed in
+  `signoff/pending` with the bench test that each needs. By the job's rule,
+  no release is built on this RTL until the locked bench has those tests.
+- The read of the lowest faulting group (128 entries) into every entry's
+  lowest-group flops is the block's worst family through placement and
+  global route. A per-entry compare fixed it at placement but left a survivor
+  in one entry's copy, so it was not taken (review row R5).
+- A routed trial of main at 1.000 ns (run r27) is recorded with its sign-off
+  verdict; release 2.0 itself (a clean `make signoff` and `--release`, views,
+  integration and release notes) is not built.
+- Useful skew on the tree's leaves and layer assignment of the long wires to
+  M6 and M7 were tried outside main and are not in the flow.
 
 ## Hand-off
 
