@@ -343,6 +343,40 @@ the tree is routed, has 19 ohm/um, so ``flow/cts_setup.tcl`` sets ``set_wire_rc
 gates (``ICGx1``) on a tree of their own, builds one below each gate, and
 inserts delay buffers at the root of the register tree to balance the two.
 
+Useful skew
+~~~~~~~~~~~
+
+The balance between gated and free branches is coarse, so some registers
+capture well before the registers that launch into them. Timed at 1.000 ns,
+release 1.1's coalescer stage flops are clocked about 72 ps before the lane
+buffer flops that feed them (run r25). With ``VROB_USEFUL_SKEW=1``,
+``flow/useful_skew.tcl`` delays such branches once the tree is built and the
+SDC is read again, before the scan restitch and the repair. Every clock gate
+and every leaf buffer of the core tree is a branch. At SS the script reads the
+worst setup slack of the paths that end at the branch's registers, and at a
+gate's own enable, and of the paths that start at them. A branch gets one
+``BUFx2`` (about 25 ps at SS) in front of its gate's ``CLK`` pin or its leaf
+buffer's input when its capture slack is below 30 ps, its launch slack is more
+than two buffers above that, and the launch paths keep 30 ps after the delay.
+This runs for up to three rounds, with the timing read again after each.
+
+A branch that clocks a macro or a register on a port path is never delayed,
+because the sign-off holds every port register within 5% of the period of the
+mean clock arrival. The delays still move the mean later, and the input
+budgets count from it, so a round stops picking once the mean late arrival at
+SS has moved by 10 ps in all, or once a port register would be more than 40 ps
+from it. Each round writes the branches delayed, setup at SS, hold at FF, the
+mean arrival and the ten largest gains to ``cts_timing.txt``. Hold is repaired
+later in the same step.
+
+The step is off, because its gain did not survive global route on the
+1.0 GHz RTL (run r30). On release 1.1's tree timed at 1.000 ns it took TNS
+from -15.0 to -1.4 ns with 110 buffers. On the tree of the new RTL it raised
+setup after the tree's repair from +10.7 to +24.3 ps, but at global route
+the worst endpoint was 3.5 ps worse and more paths lay within 30 ps of
+failing (26 against 10), and on run r26's trial C4 it found one branch and
+lost 2.2 ps.
+
 Macros
 ~~~~~~
 

@@ -81,6 +81,8 @@ export VROB_CLOCK_NDR ?= 0
 # Clock each macro one tree level above the flops' leaves, which covers most of the 50 ps of hold that every macro
 # input needs while the inputs keep over 150 ps of setup at SS.
 export VROB_MACRO_CLOCK_LEVELS ?= 1
+# Delay the clock of gated and leaf branches whose registers capture early (flow/useful_skew.tcl), before repair.
+export VROB_USEFUL_SKEW ?= 0
 # Order the scan chains by the early clock arrival and the derated tree below the net that two leaves share.
 export VROB_RESTITCH_TREE ?= 1
 # Moving the port registers onto buffers one level up (flow/port_clock.tcl) saved 121 hold buffers at the tree step

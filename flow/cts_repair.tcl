@@ -119,6 +119,17 @@ source $::env(VROB_FLOW)/vrob_func.sdc
 estimate_parasitics -placement
 lappend report {*}[vrob_slack_lines "after tree"]
 
+# Delay the early capture branches
+# The tree builder ignores set_clock_latency on pins, so the skew is built with buffers ahead of the port clocks,
+# the restitch and repair. The SDC is read again because the mean clock arrival moves.
+if {$::env(VROB_USEFUL_SKEW)} {
+    source $::env(VROB_FLOW)/useful_skew.tcl
+    lappend report {*}$useful_skew_report
+    source $::env(VROB_FLOW)/vrob_func.sdc
+    estimate_parasitics -placement
+    lappend report {*}[vrob_slack_lines "useful skew"]
+}
+
 # Clock the port registers one level early
 if {$::env(VROB_PORT_CLOCK)} {
     source $::env(VROB_FLOW)/port_clock.tcl

@@ -41,6 +41,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 `r26-trials`_               2026-12-25  2901ea6 + margin (C4)       5_1 (trials)   +0.1      0          +9.3      0         \-   \-         \-         \-
 `r28-ir-scaled`_            2026-12-25  d8d6cfd (macros x1.111)     IR on r24      \-        \-         \-        \-        \-   \-         \-         \-
 `r29-long-wires`_           2026-12-25  2901ea6 (trial C)           5_1 (trials)   +2.4      0          +7.4      0         \-   \-         \-         \-
+`r30-useful-skew`_          2026-12-25  2901ea6 (trial B)           5_1 (trials)   -27.3     \-         \-        0         \-   \-         \-         \-
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -71,6 +72,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r26-trials: r26-trials.rst
 .. _r28-ir-scaled: r28-ir-scaled.rst
 .. _r29-long-wires: r29-long-wires.rst
+.. _r30-useful-skew: r30-useful-skew.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The
