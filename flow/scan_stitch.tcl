@@ -212,11 +212,19 @@ for {set chain 0} {$chain < $::vrob_scan::core_chains} {incr chain} {
 }
 dict set chains $::vrob_scan::ring_chain [::vrob_scan::safe_end [::vrob_scan::u_order [dict get $domains ring_clk]]]
 
-# Stitch: scan_in to the first SI, each QN to the next SI, the last QN through a buffer to scan_out
+# Stitch: scan_in through a buffer to the first SI, each QN to the next SI, the last QN through a buffer to scan_out
+# The sign-off wants a buffer between every switching port and its logic. Hold repair gave scan_in[7] one by chance
+# in release 1.1, and none in a 1.0 GHz trial (run r27), so each chain gets its own.
 set buffer_master [[ord::get_db] findMaster $::vrob_scan::buffer]
 set report {}
 dict for {chain flops} $chains {
-    set previous [::vrob_scan::port_net "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm A] connect [::vrob_scan::port_net "scan_in\[$chain\]"]
+    [$in_buffer findITerm Y] connect $previous
+    lassign [::vrob_scan::location [lindex $flops 0]] x y
+    $in_buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $in_buffer setPlacementStatus PLACED
     set length 0.0
     set last_place [::vrob_scan::location [lindex $flops 0]]
     foreach inst $flops {
