@@ -39,6 +39,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 `r24-release`_              2026-12-25  d8d6cfd                     6 + ECO (GDS)  +21.1     0          +5.2      0         0    7,369      54,406     51.7%
 `r25-baseline`_             2026-12-25  d8d6cfd at 1000 ps          timing only    -89.9     -58,894    \-        \-        \-   \-         \-         \-
 `r26-trials`_               2026-12-25  2901ea6 + margin (C4)       5_1 (trials)   +0.1      0          +9.3      0         \-   \-         \-         \-
+`r27-routed-trial`_         2026-12-25  258e668 (trial C4)          6 + ECO (GDS)  -6.1      -21.9      +5.3      0         0    7,387      55,784     52.2%
 `r28-ir-scaled`_            2026-12-25  d8d6cfd (macros x1.111)     IR on r24      \-        \-         \-        \-        \-   \-         \-         \-
 `r29-long-wires`_           2026-12-25  2901ea6 (trial C)           5_1 (trials)   +2.4      0          +7.4      0         \-   \-         \-         \-
 `r30-useful-skew`_          2026-12-25  2901ea6 (trial B)           5_1 (trials)   -27.3     \-         \-        0         \-   \-         \-         \-
@@ -70,6 +71,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r24-release: r24-release.rst
 .. _r25-baseline: r25-baseline.rst
 .. _r26-trials: r26-trials.rst
+.. _r27-routed-trial: r27-routed-trial.rst
 .. _r28-ir-scaled: r28-ir-scaled.rst
 .. _r29-long-wires: r29-long-wires.rst
 .. _r30-useful-skew: r30-useful-skew.rst

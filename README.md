@@ -146,8 +146,15 @@ Open:
   lowest-group flops is the block's worst family through placement and
   global route. A per-entry compare fixed it at placement but left a survivor
   in one entry's copy, so it was not taken (review row R5).
-- A routed trial of main at 1.000 ns (run r27) is recorded with its sign-off
-  verdict; release 2.0 itself (a clean `make signoff` and `--release`, views,
+- Setup at SS by the sign-off. The routed trial of main's settings (run r27,
+  `runs/r27-routed-trial.rst`) ended with SIGNOFF FAIL: setup -6.1 ps at SS on
+  9 endpoints (commit's head point into the window's loaded flags, then the
+  lowest-group family), the missing views, the record of release 1.1, and a
+  scan input without a buffer, which 42ed5ac fixes. Hold (+5.3 ps worst), the
+  clock check (port skew 28.6 ps against 50), IR (1.21%), DRC, LVS and the
+  bench at 1.000 ns passed there. An ECO setup margin of 15 ps made the
+  routed result worse (-29.3 ps).
+- Release 2.0 itself (a clean `make signoff` and `--release`, views,
   integration and release notes) is not built.
 - Useful skew on the tree's leaves and layer assignment of the long wires to
   M6 and M7 were tried outside main and are not in the flow.
