@@ -217,8 +217,8 @@ The plan for the 1.0 GHz grade keeps the released outline, pins, port budgets
 and modes and moves ``core_clk`` to 1.000 ns. It was reviewed with the
 requirements, the specification, the locked limits, the released constraints
 and the run records, and concrete cases were worked through it. The port
-budgets were found to fit at 1.000 ns. No run of the grade has been made yet,
-so every row below is open until the run or test named in it has passed.
+budgets were found to fit at 1.000 ns. Each row names the run or test that
+covers it, and a row marked open is not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +238,9 @@ so every row below is open until the run or test named in it has passed.
      - A trial is judged at placement against an aim that counts the loss to
        the clock tree (at least +80 ps with ideal clocks), and at global
        route with the built tree (at least -10 ps), before detailed routing.
-     - placed and global-route timing in each trial's run record (open)
+     - placed and global-route timing in each trial's run record; run r26,
+       where trial C4 met both parts (+92.0 ps placed, +0.1 ps after the
+       global-route repair)
    * - G2
      - A register added to the loop from the skid count through the merge to
        the skid load enables makes the stall reach the lane a cycle later. A
@@ -264,7 +266,7 @@ so every row below is open until the run or test named in it has passed.
        observe it. A survivor that no bench run can reach stops the grade
        until the bench is extended and locked again.
      - ``signoff run signoff/vrob.toml --only coverage,mutants`` on each RTL
-       commit, again with a second ``--seed`` (open)
+       commit, again with a second ``--seed``; done on 2901ea6 (rows R5 and R6)
    * - G4
      - The specification gave its budgets at 1.111 ns (1081 ps register to
        register, 471 ps lane input, 841 ps macro read, against 970, 360 and
@@ -315,7 +317,8 @@ no stage, bypass or loop.
      - medium
      - The specification gives the multiplexer levels. The lane input paths
        are timed at the slow corner in every trial.
-     - lane input slack in each trial's run record (open)
+     - lane input slack in each trial's run record; every lane input met
+       setup at SS in the sign-off of the routed trial r27
    * - R2
      - Under the power virus every lane reports and every report is taken,
        so the second row's gate opens in every cycle and loads pin data that
@@ -325,14 +328,16 @@ no stage, bypass or loop.
      - Accepted. A take term in the gate's enable would put the late
        ``report_take`` back on the loop that this change shortens. The power
        is reported against release 1.1.
-     - power report of the 1.0 GHz release (open)
+     - power of the routed trial r27 (own 15.15 mW against 13.02 mW); the
+       release's power report (open)
    * - R3
      - ``report_take`` now drives about 37 loads per lane (the offer's
        multiplexer selects, the valid bits and ready) against about four.
      - low
      - The timing of the path from the coalescer through ``report_take`` to
        the offer register is read in each trial.
-     - lane family in each trial's run record (open)
+     - lane family in each trial's run record; no lane path is among the
+       failing endpoints of r27's sign-off
    * - R4
      - The specification's unit table and flop counts still described the
        input register and skid buffer.
