@@ -156,8 +156,10 @@ Open:
   routed result worse (-29.3 ps).
 - Release 2.0 itself (a clean `make signoff` and `--release`, views,
   integration and release notes) is not built.
-- Useful skew on the tree's leaves and layer assignment of the long wires to
-  M6 and M7 were tried outside main and are not in the flow.
+- Useful skew on the tree's leaves (run r30) and resistance-aware layer
+  assignment of the long wires to M6 and M7 (run r29) are in the flow but
+  off: the first lost its gain by global route, and the second was judged at
+  global route only (-55.8 to -39.9 ps before repair).
 
 ## Hand-off
 
