@@ -255,7 +255,9 @@ covers it, and a row marked open is not covered yet.
        behaviour of *VROB interface*. A register in the ready loop would
        change the interface and is not part of this grade.
      - bench runs with lane stalls (``conflict``, ``random``) and the pipeline
-       model (``make model``) on each change (open)
+       model (``make model``) on each change; on 2901ea6 the bench passed 16
+       of 16 at 1.000 ns, the review proved the new lane buffer equal to the
+       old at the pins, and ``make model`` passed its seven runs
    * - G3
      - Mutants drawn in new RTL count against the mutant bars (26 of 30, and
        14 of 20 in control logic), and the bench is locked for this grade, so
@@ -279,8 +281,9 @@ covers it, and a row marked open is not covered yet.
        and the updated specification, with its severity and the reason where
        there is no fix. The pipeline model is updated and run again for each
        new stage or bypass.
-     - this table and the specification's 1.000 ns tables; ``make model``
-       after each new stage or bypass (open)
+     - this table and the specification's 1.000 ns tables (c7a373c);
+       ``make model`` after each new stage or bypass (none added so far; the
+       model's seven runs pass on main)
 
 Review of the lane buffer change
 --------------------------------
