@@ -313,7 +313,8 @@ held, and nothing commits, until ``scalar_flush`` is high.
 ``scalar_flush`` is legal only while ``scalar_valid`` is high, for one cycle.
 It discards the faulting entry and every younger entry. ``scalar_valid`` falls
 in the next cycle. Reports accepted for discarded entries are dropped, and the
-lanes send no report for a discarded entry after the flush cycle. Older entries
+lanes send no report for a discarded entry after the flush cycle. Every lane's
+``lane_ready`` is high in the second cycle after the flush cycle. Older entries
 have retired, and their remaining old tags are still returned. The next
 instruction accepted after the flush takes the faulting entry's number.
 

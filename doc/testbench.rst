@@ -20,11 +20,33 @@ Timing of a cycle
 The core clock runs at the period given by ``+period_ns`` and the ring clock
 at 5.0 ns, with unrelated phases. The sign-off passes the period of the first
 clock in ``design.json`` (1.000 ns). Without the plusarg the bench uses
-1.111 ns, the period of the 0.9 GHz part. Every input is driven 0.1 ns after
-a rising edge of its clock, and every port is sampled 0.1 ns before the next
-rising edge, so RTL and netlist runs see the same values. The reset pins are asynchronous. Their edges are placed at least
-30 ps away from the edges of both clocks, again so that RTL and netlist
-agree.
+1.111 ns, the period of the 0.9 GHz part. The core clock is high for the first
+half of its period, rounded to 1 ps.
+
+The bench decides every input 0.1 ns after a rising edge of its clock, and the
+value reaches the pin at the input's budget from the table in VROB
+specification, Timing budgets. The budgets are given in ps and are the same
+for both grades, so the bench takes them as ns and does not scale them with
+``+period_ns``. A budget within 20 ps of the falling edge of the core clock is
+moved to 20 ps after that edge. A register clocked on the wrong edge then
+takes the previous cycle's value and fails the comparison.
+
+=========================================  ========  ===========  ===========
+inputs                                     budget    at 1.000 ns  at 1.111 ns
+=========================================  ========  ===========  ===========
+``dispatch_*``                             500 ps    0.520 ns     0.500 ns
+``store_ack_valid``, ``scalar_flush``      550 ps    0.550 ns     0.576 ns
+``lane_*``                                 610 ps    0.610 ns     0.610 ns
+``ring_req_*``, on ``ring_clk``            2000 ps   2.000 ns     2.000 ns
+=========================================  ========  ===========  ===========
+
+``scan_en`` and ``scan_in`` stay at 0. Every output is sampled 0.1 ns before
+the next rising edge of its clock, which is 0.900 ns after the edge at
+1.000 ns and 4.900 ns after a ``ring_clk`` edge, and the model judges the
+cycle at that point. RTL and netlist runs therefore see the same values. The
+reset pins are asynchronous. Their edges are placed at least 30 ps away from
+the rising edges of both clocks, again so that RTL and netlist agree, and a
+run fails with ``ERROR`` if a reset pin changes closer to an edge than that.
 
 Both resets are low from time zero for 30 ns, the core reset's minimum,
 and the model judges no output before a reset has acted. A netlist run that
@@ -66,7 +88,8 @@ port                                 rule checked in every cycle
                                      entry still in use, while ``HOLD`` is set or while
                                      ``scalar_valid`` is high.
 ``lane_ready``                       High whenever no conflicting report has been accepted since
-                                     the lanes were last idle for 16 cycles.
+                                     the lanes were last idle for 16 cycles. Compared with the
+                                     reports held in each lane in every cycle (below).
 ``ring_*``                           One request at a time. A response lasts exactly one ring
                                      cycle and only answers a request in flight. Unknown register
                                      numbers and writes to read-only registers get an error. Read
@@ -103,6 +126,40 @@ the VROB stalls, so it applies the bound only to reports accepted while no
 cycle has had reports for two even entries, two odd entries or two faults
 since the lanes were last idle for 16 cycles. The worst case over the run is
 printed as ``FIGURE report_to_release_cycles``.
+
+Lane ready
+~~~~~~~~~~
+
+For each lane the model keeps the lowest and the highest number of accepted
+reports that the lane buffer can still hold, from ``lane_valid`` and
+``lane_ready`` alone. It compares ``lane_ready`` in every cycle, whether the
+lane offers a report or not. A report counts as held from the cycle after
+the one in which it was accepted. The micro-architecture (VROB
+micro-architecture, Lane input and Precise merge) fixes the level exactly in
+these cases:
+
+=========================================  =======================================
+case                                       ``lane_ready``
+=========================================  =======================================
+no report held in the cycle before         high
+two reports held in the cycle before       low, because at most the oldest report
+                                           leaves a lane buffer in a cycle
+second cycle after ``scalar_flush``        high, because the flush is registered
+                                           and clears the lane buffers at the
+                                           next edge
+=========================================  =======================================
+
+A lane that holds one report may show either level, since the VROB chooses
+when to take the report (VROB interface, Lane reports). In every case the
+model also checks that ``lane_ready`` is never low for more than 17 cycles in
+a row, because every accepted report is taken within 16 cycles. The count of
+a lane is unknown from a core reset until its ``lane_ready`` is first seen
+high.
+
+In the cycle of the internal flush the model counts the lanes whose count it
+knows exactly. The end of every run prints them as ``model: lanes met by a
+flush holding 0, 1 and 2 reports``, with the number of lanes that it could not
+count.
 
 Store count
 ~~~~~~~~~~~
@@ -160,7 +217,8 @@ plusargs                 what the run does
                          both ready in one cycle, the lowest faulting group in either report
                          order, two faulting groups in every entry number in both orders, a flush
                          while older tags are still owed, reports and dispatch in the flush cycle,
-                         and random traffic with frequent faults.
+                         random traffic with frequent faults, flushes into lanes holding 0, 1 and 2
+                         reports, and three or four faulting groups in every entry number.
 ``+test=fence``          Acknowledge in the cycle a fence reaches the head, a fault and flush
                          between a committed store and a fence, stores with no groups, a fence with
                          no groups ahead of a store, the store count limit with 70 stores, stores
@@ -210,8 +268,13 @@ figure                                value     required
 ``short_retirements_per_cycle``       1.960     two a cycle in each burst
 ====================================  ========  =========================
 
-The twelve runs take about 3 s of wall time together on the RTL in your own
-Verilator build, and about 11 s of simulation in the sign-off's bench check.
+The twelve runs take 5 to 8 s of wall time together on the RTL in your own
+Verilator build. In the sign-off's bench check they took 23.4 s of simulation
+on the RTL of the current checkout and 25.8 s on the RTL with the per-entry
+compare, of which ``+test=fault`` takes about 3 s. The sign-off's gate-level
+check passed all twelve runs on the synthesized netlist of the current
+checkout, from three random starts and from all ones. The final netlist was
+not run, because no routed database was built with this bench.
 
 Mutants
 -------
@@ -244,17 +307,129 @@ line 206                       head is cleared when release steps    ahead of th
                                                                      does not change.
 =============================  ====================================  ==============================================
 
-The lane buffer of the 1.0 GHz grade adds two survivors, listed in
-``signoff/pending`` with the test that each needs. With the default draw, the
-clock inverted at the second row's gate (``link[*].buffer/behind_gate``)
-survives: the row then loads the pins at the falling edge, and since it is
-read only in cycles in which it does not load and every input is driven
-0.1 ns after the rising edge, no RTL run can show it. With ``--seed 2``,
-``flush`` stuck at 0 in the ready flop survives: ``lane_ready`` then rises one
-cycle later after a flush that found a report held, and no run checks
-``lane_ready`` in that cycle. Both draws passed the bars (two of 30 and three
-of 20 in control logic with the default draw, two and two with
-``--seed 2``).
+The lane buffer of the 1.0 GHz grade added two survivors on the bench of
+release 1.1. With the default draw, the clock inverted at the second row's
+gate (``link[*].buffer/behind_gate``) survived, because every input was
+driven 0.1 ns after the rising edge and the row, loading at the falling edge,
+took the same values. With ``--seed 2``, ``flush`` stuck at 0 in the ready
+flop survived, because no run checked ``lane_ready`` in the cycles after a
+flush. The additions below catch both.
+
+Additions for the 1.0 GHz grade
+-------------------------------
+
+The bench keeps every run, stimulus and check of release 1.1 and adds the
+following. The two phases of ``+test=fault`` come after its random traffic,
+so the traffic before them is drawn as before.
+
+=========================  =============================  ====================================================
+addition                   runs                           what it checks
+=========================  =============================  ====================================================
+lane ready model           every run                      ``lane_ready`` of every lane in every cycle against
+                                                          the reports that the lane can hold (Lane ready)
+input delays               every run                      each input reaches its pin at its budget after the
+                                                          rising edge (Timing of a cycle)
+reset edge check           every run                      no reset pin changes within 30 ps of a rising edge
+                                                          of either clock
+flush into held lanes      ``+test=fault``                eight flushes while lanes 0 to 5 stall on six
+                                                          entries, lane 6 sends one report and lane 7 none.
+                                                          The run fails unless flushes meet lanes holding 0,
+                                                          1 and 2 reports, and it prints how often
+faults in every entry      ``+test=fault``                six passes over all 128 entry numbers with three or
+                                                          four faulting groups each, checked at ``vstart``
+                                                          and cause
+=========================  =============================  ====================================================
+
+The fault sequences of the last phase are 15, 10, 13, 12, then 54, 52, 53,
+then 54, 59, 55, then 35, 32, 33, then 41, 44, 37, and last 30 followed by
+20 and 12 in one cycle on two lanes, so that the VROB chooses their order.
+The lowest group comes first, in the middle and last. Three faults are
+needed because the record is written from the coalescer's compare, while an
+entry's own compare only sets the group that later faults are compared with.
+A wrong compare in one entry therefore shows only at the third fault of that
+entry. Every bit of both sides of the compare, stuck at 0, stuck at 1 or
+inverted, changes the reported fault for at least one sequence, with two
+kinds of exception. The constant top bit of the new group stuck at 0 changes
+nothing. Bit 0 of either side, bit 1 of the new group stuck at 0 and bit 1 of
+the lowest group stuck at 1 change the compare only for equal or adjacent
+groups, and since no group lies between two adjacent ones, no later fault can
+show the difference.
+
+Each addition was seen to fail on the fault that it targets and to pass on
+the RTL of the current checkout and on the RTL with the per-entry compare and
+the commit point copies:
+
+=============================================  ==========================================================
+fault                                          result
+=============================================  ==========================================================
+``flush`` removed from the ready flop of       9 of 12 runs fail, for example ``+test=fault`` with
+``vrob_lane_buffer`` (every lane)              ``lane_ready[0] low two cycles after scalar_flush``. The
+                                               sign-off's ``--seed 2`` draw is caught by ``+test=fence``
+``clk`` inverted at ``behind_gate`` (every     10 of 12 runs fail, for example ``+test=long`` with a tag
+lane)                                          that no entry is owed. With the release 1.1 drive times
+                                               all 12 pass. The sign-off's default draw (``link[2]``) is
+                                               caught by ``+test=fence``
+bit 4 of the new group stuck at 1 in one       ``+test=fault`` fails for each of the 128 entries, from
+entry's compare, for each entry in turn        the last phase. The bench of release 1.1 passes for
+                                               entries 0, 1, 63, 64, 124 and 127
+every bit of both sides stuck or inverted      ``+test=fault`` fails for every fault except those named
+in entries 0, 8, 16 up to 120, 124 and 127     above
+the first reset release moved onto a core      ``reset pin changed within 0.030 ns of a clock edge``
+clock edge
+ready flop without ``behind_valid``            ``lane_ready[0] high with two reports held``
+ready flop low after any offered report        ``lane_ready[7] low with no report held``
+ready flop held low after the first stall      ``lane_ready[0] low for 18 cycles``, seen with the error
+                                               limit raised, since the check of release 1.1 stops the
+                                               run first
+flush phase without its reports                ``no flush met a lane holding exactly 1 reports``, and
+                                               the same for 2
+=============================================  ==========================================================
+
+To repeat a hand-made fault, copy ``rtl`` to a scratch folder, change the
+line there and build as in Running one run with the scratch folder in place
+of ``rtl``. For example, ``flush |`` is removed from the ``ready`` assignment
+of ``vrob_lane_buffer.v``, or ``.clk (clk)`` of ``behind_gate`` becomes
+``.clk (~clk)``. For the compare, the per-entry compare in ``vrob_alloc.v``
+is given an operand that ORs ``6'd16`` into ``lowest_write_group`` when
+``entry`` equals a value read with ``$value$plusargs``, so that one build
+serves every entry.
+
+The sign-off's mutation check on this bench and the RTL with the per-entry
+compare and the commit point copies (``signoff run signoff/vrob.toml --only
+design,coverage,mutants``, with ``--seed 2`` and ``--seed 3`` for the other
+draws) gave these results. Proved mutants are replaced and not counted:
+
+=============  ==============  ==============  ==========================================================
+draw           all modules     control logic   survivors
+=============  ==============  ==============  ==========================================================
+default        29 of 30        18 of 20        the three of release 1.1 above, now at lines 48 and
+                                               70 of ``rtl/vrob_precise.v`` and line 206 of
+                                               ``rtl/vrob_release.v``
+``--seed 2``   28 of 30        20 of 20        clock inverted at the write clock of ``payload_low``
+                                               (``rtl/vrob_sram_128x64.v``, line 14), reset value of
+                                               entry 4's fresh flag inverted (``rtl/vrob_alloc.v``,
+                                               line 253)
+``--seed 3``   27 of 30        20 of 20        clock inverted at the read clock of ``payload_low``,
+                                               ``ring_reset_sync.first`` stuck at 0
+                                               (``rtl/vrob_sync.v``, line 16), lane 2 taking a
+                                               faulting report that lost the fault pick
+                                               (``rtl/vrob_coalesce.v``, line 129)
+=============  ==============  ==============  ==========================================================
+
+The two former survivors were caught by ``+test=fence`` in their draws. The
+per-entry compare was drawn five times (entries 11, 71, 103 and 124 twice)
+and every one was caught by ``+test=fault``. The point copies and the next
+point that feeds them in ``rtl/vrob_commit.v`` were drawn four times and caught by
+``+test=short`` and ``+test=workload``. No survivor lies in the per-entry
+compare or in the point copies.
+
+The last survivor of ``--seed 3`` could be caught. It drops the lower of two
+faulting reports that arrive in one cycle when lane 2 carries it and the
+other lane wins the pick. Commit should then wait for a group that never
+becomes done, which the model reports after 64 cycles. A case with two faults
+in one cycle on every pair of lanes, with the lower group on either lane,
+would show it. The bench does not have that case yet, and the reasoning has
+not been tried on a hand-made copy.
 
 Running one run
 ---------------

@@ -66,6 +66,7 @@ module vrob_model #(
   localparam int RELEASE_PATIENCE = 32;
   localparam int RING_PATIENCE = 64;
   localparam int QUIET_CYCLES = 16;
+  localparam int TAKE_LIMIT = 16;
   localparam int SAMPLE_SLACK = 3;
   localparam int MAX_ERRORS = 8;
   localparam logic [31:0] ID_VALUE = 32'h56524F42;
@@ -149,6 +150,15 @@ module vrob_model #(
   bit     clean = 1;
   int     idle_run = 0;
   bit     conflict_now = 0;
+
+  // Reports held in each lane buffer, as bounds from the ports
+  bit     lane_known [8];
+  int     lane_low [8];
+  int     lane_high [8];
+  bit     lane_arrived [8];
+  int     lane_low_run [8];
+  longint flush_cases [3];
+  longint flush_cases_open = 0;
 
   // Release bound
   typedef struct {
@@ -251,6 +261,9 @@ module vrob_model #(
       history_at[k] = 0;
       history_groups[k] = 0;
     end
+    forget_lanes();
+    for (int k = 0; k < 3; k++)
+      flush_cases[k] = 0;
     push_history();
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -446,6 +459,7 @@ module vrob_model #(
         if (lane_ready !== 8'h00)
           fail($sformatf("lane_ready %b during core reset", lane_ready));
       end
+      forget_lanes();
       push_history();
       return;
     end
@@ -731,6 +745,71 @@ module vrob_model #(
       fail($sformatf("lane_ready unknown (%b)", lane_ready));
     if (clean && core_n > core_rise_n + READY_PATIENCE && lane_ready !== 8'hFF)
       fail($sformatf("lane_ready %b with no conflicting report since the lanes were last idle", lane_ready));
+    for (int i = 0; i < 8; i++)
+      track_lane(i);
+  endfunction
+
+  function automatic void forget_lanes();
+    for (int i = 0; i < 8; i++) begin
+      lane_known[i] = 0;
+      lane_low[i] = 0;
+      lane_high[i] = 0;
+      lane_arrived[i] = 0;
+      lane_low_run[i] = 0;
+    end
+  endfunction
+
+  // Step one lane's held count over the last edge, then judge its ready
+  // The ready flop is high only when nothing is held after the cycle, and at
+  // most the oldest report leaves a lane in one cycle. Whether it left is the
+  // VROB's choice, so a lane holding one report may show either level.
+  function automatic void track_lane(int i);
+    bit ready;
+    int arrived;
+    ready = lane_ready[i] === 1'b1;
+    arrived = lane_arrived[i] ? 1 : 0;
+    if (flush_at == core_n - 2) begin
+      if (!ready)
+        fail($sformatf("lane_ready[%0d] low two cycles after scalar_flush", i));
+      lane_known[i] = 1;
+      lane_low[i] = 0;
+      lane_high[i] = arrived;
+    end else if (lane_known[i]) begin
+      if (ready) begin
+        if (lane_low[i] >= 2)
+          fail($sformatf("lane_ready[%0d] high with two reports held", i));
+        lane_low[i] = arrived;
+        lane_high[i] = arrived;
+      end else begin
+        if (lane_high[i] == 0)
+          fail($sformatf("lane_ready[%0d] low with no report held", i));
+        lane_low[i] = 1 + arrived;
+        lane_high[i] = lane_high[i] + arrived > 2 ? 2 : lane_high[i] + arrived;
+      end
+    end else if (ready) begin
+      lane_known[i] = 1;
+      lane_low[i] = arrived;
+      lane_high[i] = arrived;
+    end
+    if (!ready && lane_known[i])
+      lane_low_run[i]++;
+    else
+      lane_low_run[i] = 0;
+    if (lane_low_run[i] > TAKE_LIMIT + 1) begin
+      fail($sformatf("lane_ready[%0d] low for %0d cycles, longer than a report may wait", i, lane_low_run[i]));
+      lane_low_run[i] = 0;
+    end
+    lane_arrived[i] = lane_valid[i] === 1'b1 && ready;
+    if (flush_at == core_n - 1)
+      count_flush_case(i);
+  endfunction
+
+  // Count what the internal flush finds in a lane buffer
+  function automatic void count_flush_case(int i);
+    if (lane_known[i] && lane_low[i] == lane_high[i])
+      flush_cases[lane_low[i]]++;
+    else
+      flush_cases_open++;
   endfunction
 
   function automatic void apply_flush();
@@ -1223,6 +1302,8 @@ module vrob_model #(
              total_faults, total_flushes, total_acks, total_conflicts, bound_count);
     $display("model: %0d ring requests, %0d error responses, %0d dropped by ring reset",
              total_ring, total_ring_errors, total_ring_dropped);
+    $display("model: lanes met by a flush holding 0, 1 and 2 reports: %0d, %0d, %0d (%0d not known exactly)",
+             flush_cases[0], flush_cases[1], flush_cases[2], flush_cases_open);
   endfunction
 
 endmodule

@@ -9,6 +9,11 @@ module vrob_tb;
   localparam real CORE_RESET_NS = 30.0;
   localparam real RING_RESET_NS = 20.0;
   localparam real DRIVE_NS = 0.1;
+  localparam real DISPATCH_BUDGET_NS = 0.500;
+  localparam real LANE_BUDGET_NS = 0.610;
+  localparam real ACK_BUDGET_NS = 0.550;
+  localparam real RING_BUDGET_NS = 2.000;
+  localparam real FALL_MARGIN_NS = 0.020;
   localparam real SAMPLE_MARGIN_NS = 0.1;
   localparam real EDGE_MARGIN_NS = 0.03;
   localparam real CORE_FIRST_EDGE_NS = 0.5;
@@ -89,6 +94,29 @@ module vrob_tb;
   wire          ring_rsp_error;
   wire  [31:0]  ring_rsp_rdata;
 
+  // Pins, driven at each input's budget after the edge
+  logic         pin_dispatch_valid = 1'b0;
+  logic [47:0]  pin_dispatch_pc = 48'd0;
+  logic [12:0]  pin_dispatch_vl = 13'd0;
+  logic [7:0]   pin_dispatch_vtype = 8'd0;
+  logic [6:0]   pin_dispatch_groups = 7'd0;
+  logic [7:0]   pin_dispatch_dest = 8'd0;
+  logic [2:0]   pin_dispatch_class = 3'd0;
+  logic [3:0]   pin_dispatch_tag_count = 4'd0;
+  logic [63:0]  pin_dispatch_old_tags = 64'd0;
+  logic [7:0]   pin_lane_valid = 8'd0;
+  logic [55:0]  pin_lane_entry = 56'd0;
+  logic [47:0]  pin_lane_group = 48'd0;
+  logic [7:0]   pin_lane_fault = 8'd0;
+  logic [95:0]  pin_lane_element = 96'd0;
+  logic [63:0]  pin_lane_cause = 64'd0;
+  logic         pin_store_ack_valid = 1'b0;
+  logic         pin_scalar_flush = 1'b0;
+  logic         pin_ring_req_valid = 1'b0;
+  logic         pin_ring_req_write = 1'b0;
+  logic [5:0]   pin_ring_req_addr = 6'd0;
+  logic [31:0]  pin_ring_req_wdata = 32'd0;
+
   vrob dut (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
@@ -97,31 +125,31 @@ module vrob_tb;
     .scan_en            (scan_en),
     .scan_in            (scan_in),
     .scan_out           (scan_out),
-    .dispatch_valid     (dispatch_valid),
+    .dispatch_valid     (pin_dispatch_valid),
     .dispatch_ready     (dispatch_ready),
     .dispatch_entry     (dispatch_entry),
-    .dispatch_pc        (dispatch_pc),
-    .dispatch_vl        (dispatch_vl),
-    .dispatch_vtype     (dispatch_vtype),
-    .dispatch_groups    (dispatch_groups),
-    .dispatch_dest      (dispatch_dest),
-    .dispatch_class     (dispatch_class),
-    .dispatch_tag_count (dispatch_tag_count),
-    .dispatch_old_tags  (dispatch_old_tags),
-    .lane_valid         (lane_valid),
+    .dispatch_pc        (pin_dispatch_pc),
+    .dispatch_vl        (pin_dispatch_vl),
+    .dispatch_vtype     (pin_dispatch_vtype),
+    .dispatch_groups    (pin_dispatch_groups),
+    .dispatch_dest      (pin_dispatch_dest),
+    .dispatch_class     (pin_dispatch_class),
+    .dispatch_tag_count (pin_dispatch_tag_count),
+    .dispatch_old_tags  (pin_dispatch_old_tags),
+    .lane_valid         (pin_lane_valid),
     .lane_ready         (lane_ready),
-    .lane_entry         (lane_entry),
-    .lane_group         (lane_group),
-    .lane_fault         (lane_fault),
-    .lane_element       (lane_element),
-    .lane_cause         (lane_cause),
+    .lane_entry         (pin_lane_entry),
+    .lane_group         (pin_lane_group),
+    .lane_fault         (pin_lane_fault),
+    .lane_element       (pin_lane_element),
+    .lane_cause         (pin_lane_cause),
     .commit_valid       (commit_valid),
     .commit_entry       (commit_entry),
     .commit_dest        (commit_dest),
     .commit_class       (commit_class),
     .release_valid      (release_valid),
     .release_tag        (release_tag),
-    .store_ack_valid    (store_ack_valid),
+    .store_ack_valid    (pin_store_ack_valid),
     .scalar_valid       (scalar_valid),
     .scalar_entry       (scalar_entry),
     .scalar_pc          (scalar_pc),
@@ -129,12 +157,12 @@ module vrob_tb;
     .scalar_vtype       (scalar_vtype),
     .scalar_vstart      (scalar_vstart),
     .scalar_cause       (scalar_cause),
-    .scalar_flush       (scalar_flush),
-    .ring_req_valid     (ring_req_valid),
+    .scalar_flush       (pin_scalar_flush),
+    .ring_req_valid     (pin_ring_req_valid),
     .ring_req_ready     (ring_req_ready),
-    .ring_req_write     (ring_req_write),
-    .ring_req_addr      (ring_req_addr),
-    .ring_req_wdata     (ring_req_wdata),
+    .ring_req_write     (pin_ring_req_write),
+    .ring_req_addr      (pin_ring_req_addr),
+    .ring_req_wdata     (pin_ring_req_wdata),
     .ring_rsp_valid     (ring_rsp_valid),
     .ring_rsp_error     (ring_rsp_error),
     .ring_rsp_rdata     (ring_rsp_rdata)
@@ -145,31 +173,31 @@ module vrob_tb;
   ) u_model (
     .core_rst_n         (core_rst_n),
     .ring_rst_n         (ring_rst_n),
-    .dispatch_valid     (dispatch_valid),
+    .dispatch_valid     (pin_dispatch_valid),
     .dispatch_ready     (dispatch_ready),
     .dispatch_entry     (dispatch_entry),
-    .dispatch_pc        (dispatch_pc),
-    .dispatch_vl        (dispatch_vl),
-    .dispatch_vtype     (dispatch_vtype),
-    .dispatch_groups    (dispatch_groups),
-    .dispatch_dest      (dispatch_dest),
-    .dispatch_class     (dispatch_class),
-    .dispatch_tag_count (dispatch_tag_count),
-    .dispatch_old_tags  (dispatch_old_tags),
-    .lane_valid         (lane_valid),
+    .dispatch_pc        (pin_dispatch_pc),
+    .dispatch_vl        (pin_dispatch_vl),
+    .dispatch_vtype     (pin_dispatch_vtype),
+    .dispatch_groups    (pin_dispatch_groups),
+    .dispatch_dest      (pin_dispatch_dest),
+    .dispatch_class     (pin_dispatch_class),
+    .dispatch_tag_count (pin_dispatch_tag_count),
+    .dispatch_old_tags  (pin_dispatch_old_tags),
+    .lane_valid         (pin_lane_valid),
     .lane_ready         (lane_ready),
-    .lane_entry         (lane_entry),
-    .lane_group         (lane_group),
-    .lane_fault         (lane_fault),
-    .lane_element       (lane_element),
-    .lane_cause         (lane_cause),
+    .lane_entry         (pin_lane_entry),
+    .lane_group         (pin_lane_group),
+    .lane_fault         (pin_lane_fault),
+    .lane_element       (pin_lane_element),
+    .lane_cause         (pin_lane_cause),
     .commit_valid       (commit_valid),
     .commit_entry       (commit_entry),
     .commit_dest        (commit_dest),
     .commit_class       (commit_class),
     .release_valid      (release_valid),
     .release_tag        (release_tag),
-    .store_ack_valid    (store_ack_valid),
+    .store_ack_valid    (pin_store_ack_valid),
     .scalar_valid       (scalar_valid),
     .scalar_entry       (scalar_entry),
     .scalar_pc          (scalar_pc),
@@ -177,12 +205,12 @@ module vrob_tb;
     .scalar_vtype       (scalar_vtype),
     .scalar_vstart      (scalar_vstart),
     .scalar_cause       (scalar_cause),
-    .scalar_flush       (scalar_flush),
-    .ring_req_valid     (ring_req_valid),
+    .scalar_flush       (pin_scalar_flush),
+    .ring_req_valid     (pin_ring_req_valid),
     .ring_req_ready     (ring_req_ready),
-    .ring_req_write     (ring_req_write),
-    .ring_req_addr      (ring_req_addr),
-    .ring_req_wdata     (ring_req_wdata),
+    .ring_req_write     (pin_ring_req_write),
+    .ring_req_addr      (pin_ring_req_addr),
+    .ring_req_wdata     (pin_ring_req_wdata),
     .ring_rsp_valid     (ring_rsp_valid),
     .ring_rsp_error     (ring_rsp_error),
     .ring_rsp_rdata     (ring_rsp_rdata)
@@ -332,6 +360,20 @@ module vrob_tb;
     ring_current = '0;
   end
 
+  // Input delays
+  // A pin that would change at the falling edge is moved 20 ps past it, so
+  // that a register on the wrong edge still sees the old value.
+  real dispatch_at_ns = DISPATCH_BUDGET_NS;
+  real lane_at_ns = LANE_BUDGET_NS;
+  real ack_at_ns = ACK_BUDGET_NS;
+  real ring_at_ns = RING_BUDGET_NS;
+
+  function automatic real input_delay(real budget_ns, real high_ns);
+    if (budget_ns > high_ns - FALL_MARGIN_NS && budget_ns < high_ns + FALL_MARGIN_NS)
+      return high_ns + FALL_MARGIN_NS;
+    return budget_ns;
+  endfunction
+
   function automatic real period_from_plusargs();
     real value;
     value = 1.111;
@@ -344,6 +386,10 @@ module vrob_tb;
     real high_ns;
     core_period_ns = period_from_plusargs();
     high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    dispatch_at_ns = input_delay(DISPATCH_BUDGET_NS, high_ns);
+    lane_at_ns = input_delay(LANE_BUDGET_NS, high_ns);
+    ack_at_ns = input_delay(ACK_BUDGET_NS, high_ns);
+    ring_at_ns = input_delay(RING_BUDGET_NS, RING_PERIOD_NS / 2.0);
     #(CORE_FIRST_EDGE_NS);
     forever begin
       core_clk = 1'b1;
@@ -382,6 +428,53 @@ module vrob_tb;
     u_model.ring_sample();
     ring_observe();
   end
+
+  // Move the decided values to the pins at their input delays
+  always begin
+    @(posedge core_clk);
+    #(dispatch_at_ns);
+    pin_dispatch_valid = dispatch_valid;
+    pin_dispatch_pc = dispatch_pc;
+    pin_dispatch_vl = dispatch_vl;
+    pin_dispatch_vtype = dispatch_vtype;
+    pin_dispatch_groups = dispatch_groups;
+    pin_dispatch_dest = dispatch_dest;
+    pin_dispatch_class = dispatch_class;
+    pin_dispatch_tag_count = dispatch_tag_count;
+    pin_dispatch_old_tags = dispatch_old_tags;
+  end
+
+  always begin
+    @(posedge core_clk);
+    #(lane_at_ns);
+    pin_lane_valid = lane_valid;
+    pin_lane_entry = lane_entry;
+    pin_lane_group = lane_group;
+    pin_lane_fault = lane_fault;
+    pin_lane_element = lane_element;
+    pin_lane_cause = lane_cause;
+  end
+
+  always begin
+    @(posedge core_clk);
+    #(ack_at_ns);
+    pin_store_ack_valid = store_ack_valid;
+    pin_scalar_flush = scalar_flush;
+  end
+
+  always begin
+    @(posedge ring_clk);
+    #(ring_at_ns);
+    pin_ring_req_valid = ring_req_valid;
+    pin_ring_req_write = ring_req_write;
+    pin_ring_req_addr = ring_req_addr;
+    pin_ring_req_wdata = ring_req_wdata;
+  end
+
+  // Check that every reset edge keeps clear of both clocks' rising edges
+  always @(core_rst_n or ring_rst_n)
+    if ($realtime > 0.0 && near_edge($realtime))
+      u_model.fail($sformatf("reset pin changed within %0.3f ns of a clock edge", EDGE_MARGIN_NS));
 
   // Watchdog
   initial begin
@@ -1607,6 +1700,113 @@ module vrob_tb;
     wait_cycles(3500);
     stop_traffic();
     wait_quiet(3000);
+
+    flush_held_lanes();
+    faults_in_every_entry();
+  endtask
+
+  // Lanes 0 to 5 stall on six entries of two parities while lane 6 sends one
+  // report and lane 7 none, and the flush comes a different number of cycles
+  // into the stall in each round.
+  task automatic flush_held_lanes();
+    int head_slot;
+    longint head_seq;
+    int slots [6];
+    longint seqs [6];
+    longint earlier [3];
+    longint start;
+    instr_t instr;
+    $display("fault: flush with zero, one and two reports held in the lanes");
+    for (int k = 0; k < 3; k++)
+      earlier[k] = u_model.flush_cases[k];
+    flush_on = 0;
+
+    // Clear the random phase's lane gaps and delays, so reports keep their order
+    lane_gap = 0;
+    lane_delay = 0;
+    for (int round = 0; round < 8; round++) begin
+      instr = make_instr(1, 1, CLASS_ALU);
+      instr.policy = 3'(POLICY_MANUAL);
+      dispatch_one(instr, head_slot, head_seq);
+      for (int k = 0; k < 6; k++) begin
+        instr = make_instr(16, 1, CLASS_ALU);
+        instr.policy = 3'(POLICY_MANUAL);
+        dispatch_one(instr, slots[k], seqs[k]);
+      end
+      add_report(7, head_slot, head_seq, 0, 1, 12'(7 + round), 8'h3c, next_sample());
+      wait_scalar(300);
+
+      // Queue the stall, then flush into it
+      start = next_sample();
+      for (int k = 0; k < 6; k++)
+        for (int g = 0; g < 15; g++)
+          add_report(k % 2 == 0 ? k / 2 : 3 + k / 2, slots[k], seqs[k], g, 0, 0, 0, start);
+      add_report(6, slots[round % 6], seqs[round % 6], 15, 0, 0, 0, start + round % 4);
+      wait_cycles(1 + round);
+      flush_request = 1;
+      wait_cycles(2);
+      wait_quiet(500);
+    end
+    flush_on = 1;
+    $display("fault: flushes met lanes holding 0, 1 and 2 reports %0d, %0d and %0d times",
+             u_model.flush_cases[0] - earlier[0], u_model.flush_cases[1] - earlier[1],
+             u_model.flush_cases[2] - earlier[2]);
+    for (int k = 0; k < 3; k++)
+      if (u_model.flush_cases[k] == earlier[k])
+        u_model.fail($sformatf("no flush met a lane holding exactly %0d reports", k));
+  endtask
+
+  // Every entry number takes each fault sequence once. The sequences make
+  // each entry's own compare of a new fault against its lowest group decide
+  // the reported vstart, for every bit of both sides stuck or inverted, and
+  // in the last pass two faults arrive together on different lanes.
+  task automatic faults_in_every_entry();
+    int sequences [6][4] = '{'{15, 10, 13, 12}, '{54, 52, 53, -1}, '{54, 59, 55, -1},
+                             '{35, 32, 33, -1}, '{41, 44, 37, -1}, '{30, 20, 12, -1}};
+    int slot;
+    longint entry_seq;
+    int slots [2];
+    longint seqs [2];
+    instr_t instr;
+    longint start;
+    $display("fault: three and four faulting groups in every entry number");
+    flush_delay = 0;
+    for (int pass = 0; pass < 6; pass++) begin
+      int lowest;
+      int highest;
+      int count;
+      lowest = 64;
+      highest = 0;
+      count = 0;
+      for (int k = 0; k < 4; k++)
+        if (sequences[pass][k] >= 0) begin
+          lowest = sequences[pass][k] < lowest ? sequences[pass][k] : lowest;
+          highest = sequences[pass][k] > highest ? sequences[pass][k] : highest;
+          count++;
+        end
+      for (int round = 0; round < 128; round++) begin
+        instr = make_instr(1, 1, CLASS_ALU);
+        instr.policy = 3'(POLICY_PARITY);
+        dispatch_one(instr, slots[0], seqs[0]);
+        instr = make_instr(highest + 1, 1, round % 2 == 0 ? CLASS_ALU : CLASS_LOAD);
+        instr.policy = 3'(POLICY_MANUAL);
+        dispatch_one(instr, slots[1], seqs[1]);
+        start = next_sample();
+        for (int k = 0; k < count; k++) begin
+          int g;
+          longint at;
+          g = sequences[pass][k];
+          at = pass == 5 && k == 2 ? start + 2 : start + 2 * k;
+          add_report((k * 3 + round) % 8, slots[1], seqs[1], g, 1, 12'(g * 60 + round), 8'(g + 64 * (pass % 4)), at);
+        end
+        for (int g = 0; g < lowest; g++)
+          add_report(g % 8, slots[1], seqs[1], g, 0, 0, 0, start + 2 * count + g / 8);
+        wait_scalar(300);
+        wait_retired(300);
+      end
+    end
+    flush_delay = 6;
+    wait_quiet(500);
   endtask
 
   // Stores, fences and late acknowledges
@@ -2398,6 +2598,7 @@ module vrob_tb;
       "random": watchdog_ns = 60000;
       "long", "ring": watchdog_ns = 40000;
       "window": watchdog_ns = 50000;
+      "fault": watchdog_ns = 60000;
       default: watchdog_ns = 30000;
     endcase
 
