@@ -13,6 +13,7 @@
     "rtl/vrob_coalesce.v",
     "rtl/vrob_refill.v",
     "rtl/vrob_window.v",
+    "rtl/vrob_point_copy.v",
     "rtl/vrob_commit.v",
     "rtl/vrob_release.v",
     "rtl/vrob_precise.v",

@@ -268,7 +268,9 @@ covers it, and a row marked open is not covered yet.
        observe it. A survivor that no bench run can reach stops the grade
        until the bench is extended and locked again.
      - ``signoff run signoff/vrob.toml --only coverage,mutants`` on each RTL
-       commit, again with a second ``--seed``; done on 2901ea6 (rows R5 and R6)
+       commit, again with a second ``--seed``; done on 2901ea6 (rows R5 and
+       R6), and with the default draw, ``--seed 2`` and ``--seed 3`` on the
+       freeze changes (testbench document, Additions for the 1.0 GHz grade)
    * - G4
      - The specification gave its budgets at 1.111 ns (1081 ps register to
        register, 471 ps lane input, 841 ps macro read, against 970, 360 and
@@ -296,13 +298,17 @@ lane buffer change and a per-entry compare of the lowest faulting group were
 reviewed with the requirements, the specification at 1.000 ns and the change
 alone. The review proved the old and new lane buffers equal at
 ``lane_ready``, ``report_valid`` and ``report`` by k-induction (SymbiYosys
-with z3, each clock gate modelled as a clock enable, any pin, flush, reset and
-take), also proved that no more than two reports are ever held, ran
+with z3), also proved that no more than two reports are ever held, ran
 1,000,000 random cycles and eleven directed cases against the old buffer
-without a mismatch, and proved the per-entry compare equal to the
-coalescer's. The proof files are the review's own and are not part of the
-repository. The shift before the select was not reviewed, because it changes
-no stage, bypass or loop.
+without a mismatch, and checked the per-entry compare against the
+coalescer's. Its proof was narrower than that summary: the take was driven
+only with a valid report, ``report`` was compared only while
+``report_valid`` was high, each clock gate was modelled as a clock enable
+(which cannot show a gate on the wrong clock edge), and the compare check was
+combinational for one entry. The proof that the repository keeps,
+``make prove-lane-buffer`` (see *Equivalence proofs*), has none of these
+limits. The shift before the select was not reviewed, because it changes no
+stage, bypass or loop.
 
 .. list-table::
    :header-rows: 1
@@ -354,17 +360,151 @@ no stage, bypass or loop.
        entry 124's copy), because a mutant in one of 128 copies is reached
        only by two faults in that one entry.
      - high
-     - Not taken. A restructuring must be one that the locked runs observe,
-       so the staged fault entry's path into the lowest-group flops is left
-       to the cells and the clock.
-     - ``signoff run --only coverage,mutants --seed 2`` on the change
+     - Not taken on 2901ea6. A restructuring must be one that the bench's
+       runs observe. The bench then gained three or four faults in every
+       entry number, which a fault in any one entry's compare fails, and the
+       compare was taken in the freeze changes (row F1 below).
+     - ``signoff run --only coverage,mutants --seed 2`` on the change; the
+       bench's faults in every entry (testbench document, Additions for the
+       1.0 GHz grade)
    * - R6
      - Two mutants of the new lane buffer survive (``signoff/pending``):
        ``flush`` stuck at 0 in the ready flop, and the clock inverted at the
        second row's gate. Neither is reached by a locked run.
      - high
-     - Kept as pending rows that name the test the bench needs. No release
-       is built on this RTL until the bench has those tests. Trials at
-       placement and global route still judge the change.
+     - The bench compares ``lane_ready`` with the held reports in every
+       cycle, with flushes into lanes holding 0, 1 and 2 reports, and drives
+       every input at its budget, so a register on the wrong edge takes the
+       previous cycle's value. Both pending rows were removed.
      - ``signoff run --only coverage,mutants`` with the default draw and
-       ``--seed 2``
+       ``--seed 2`` (both caught by ``+test=fence``); ``make
+       prove-lane-buffer`` also fails on both
+
+Review of the freeze changes
+----------------------------
+
+Two changes at the cause of the routed trial r27's failing families were
+reviewed with the requirements, the specification at 1.000 ns and the change
+alone, by working concrete cases cycle by cycle. Each entry now compares the
+staged faulting group with its own lowest-group flops, in place of the
+coalescer's 128-entry read and compare, which still enables the fault
+record's write. Each window slot's shift reads its own register copy of the
+head's commit point (``point_copy``), loaded with the same clear and next
+value as ``head_point``.
+
+The review proved both changes equal to the RTL before them with Yosys
+(``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct``): all 21,338
+equivalence cells of the coalescer and allocator together, with every
+``lowest`` bit, the record's write enable and every clock gate enable, and
+all 492 cells of the commit unit with each copy tied to ``head_point``. A
+lockstep simulation of old against new RTL ran four seeds of 201,280 cycles
+each, with random starting state, resets in mid-traffic, faults and
+flushes, and found no mismatch at the ports, the record writes, the
+lowest-group flops or the copies. Each of these checks was seen to fail on a
+mutant (the entry's compare removed, the flush left out of the copies'
+clear). These proof and simulation files are the review's own and not part
+of the repository. The repository keeps its own proofs of both changes (see
+*Equivalence proofs*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With two compares, the record and the lowest-group flops could fall
+       out of step, and that shows at the ports only with three faulting
+       groups in one entry. With the entry's compare removed, faults on
+       groups 2, 6 and 4 of one entry (in that order) report vstart of
+       group 4 while commit stops at group 2. Every bench run passed on that
+       mutant, because no run has more than two faults in an entry.
+     - medium
+     - The fault run gains three or four faulting groups in every entry
+       number, with the lowest group first, in the middle and last.
+     - the bench's faults in every entry (testbench document, Additions for
+       the 1.0 GHz grade): on the mutant, ``+test=fault`` reports vstart 720
+       where 600 is expected for entry 113
+   * - F2
+     - The copies survive synthesis only because the flow keeps every
+       module (``SYNTH_HIERARCHICAL`` with a keep size of 0). Flat synthesis
+       merges them back into ``head_point``.
+     - low
+     - ``vrob_point_copy`` carries ``keep_hierarchy``.
+     - four ``vrob_point_copy`` instances with seven flops each in the
+       synthesized netlist
+   * - F3
+     - The micro-architecture still described one commit-point register and
+       the old worst path, and the specification's scan flop count was
+       release 1.1's.
+     - low
+     - The documents were updated, with the flop count from the
+       synthesized netlist.
+     - this review; the specification
+   * - F4
+     - The new comments did not warn that the entry's compare must stay the
+       same as the coalescer's.
+     - low
+     - The allocator's comment says so.
+     - none needed
+   * - F5
+     - A mutant that turns the entry's compare into ``<=`` differs only
+       when one group is reported twice, which the interface makes a
+       protocol error, so no legal run can catch it. The coalescer's compare
+       had the same property.
+     - low
+     - If a draw picks it, it is listed as pending with this reason.
+     - the three draws of the freeze drew the entry's compare five times
+       and caught every one; none drew this mutant
+
+Two timing points were named for the next placed trial: the record's write
+enable keeps the 128-entry read and compare into the macro's ``wen_in``, and
+the commit point's next value now loads 35 flops in place of seven.
+
+Equivalence proofs
+------------------
+
+Three SymbiYosys proofs compare changed RTL with the RTL that it replaces.
+Each target runs a k-induction proof with yices and a cover task, prints PASS
+only when both complete, and keeps its logs in ``build/formal``. The clock
+gates are read from ``rtl/vrob_clock_gate.v`` with a latch model of the kit
+cell, and every clock edge is solved. Reset is asserted in the first cycle and
+is free afterwards, as are all other inputs, and ``scan_enable`` is held low.
+Registers without a reset are not compared in the cycle after a reset edge.
+The targets are not part of CI. Each was seen to fail on a bad input: the
+flush taken out of the lane buffer's ready, the clock inverted at its second
+row's gate, the flush left out of the copies' clear, and the entry's compare
+removed from the lowest-group load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 22 14
+
+   * - target
+     - proved
+     - reference
+     - time at one thread
+   * - ``make prove-lane-buffer``
+     - ``pin_ready``, ``report_valid`` and ``report`` of
+       ``rtl/vrob_lane_buffer.v`` equal to release 1.1's for any
+       ``report_take``
+     - release 1.1's lane buffer (d8d6cfd)
+     - 5 s
+   * - ``make prove-point-copies``
+     - every commit point copy equal to ``head_point``, and every output of
+       the commit unit equal, at ``WINDOW_DEPTH`` 4
+     - commit unit before the copies (6e43828)
+     - 64 s
+   * - ``make prove-lowest-per-entry``
+     - the ``lowest`` flops of every entry and every output of the allocator
+       equal to the coalescer's central compare
+     - allocator of 6e43828
+     - 15 min
+
+The references are kept under ``formal/`` as copies of the earlier RTL. They
+are not design sources. The proofs name internal registers of the design
+(``yosys expose``), so a renamed register makes the target fail, not pass.
+``WINDOW_DEPTH`` 8 was not proved.

@@ -91,8 +91,12 @@ same entry one cycle later sees the flag cleared and makes a masked write.
 The lowest faulting group of each entry is kept in flops (64 means none). The
 coalescer reads it in cycle 2 for the registered fault entry and writes the
 fault record (element in bits 19 to 8, cause in bits 7 to 0) only if the new
-group is lower. The flops are written at the same edge as the record, so the
-next fault to the entry compares against the updated value without a bypass.
+group is lower. Each entry compares the staged group with its own flops in
+the same cycle and loads them when it is lower, so the 128-entry read and its
+compare drive only the record's write enable. Both compares read the same
+flops, so the record and the flops always agree. The flops are written at
+the same edge as the record, so the next fault to the entry compares against
+the updated value without a bypass.
 
 Head window and refill queue
 ----------------------------
@@ -194,8 +198,12 @@ retires when its commit point reaches its group count. An entry with no
 groups retires as soon as it is the head, or the entry after a retiring head,
 and nothing holds it.
 
-Only the head can have part of its groups committed, so one commit-point
-register in the commit unit serves every slot. It is 0 after a reset, after a
+Only the head can have part of its groups committed, so one commit point
+serves every slot. It is held in a register for the decision and in one copy
+for the shift of each window slot (``point_copy``), which keeps the pointer's
+fanout off the decision path. Every copy loads the same value at every edge.
+The copies are instances of their own module, because synthesis merges equal
+registers within a module. The commit point is 0 after a reset, after a
 flush and when two entries retire. When the head alone retires, it takes the
 number of groups that the entry after the head committed, and otherwise it
 advances by the head's own groups. The head's commit point plus 0 to 8 is
@@ -422,7 +430,8 @@ that the plan fixes. Their paths were shortened by these changes:
 - the window slots freed by retirement, and the queue pop, are loaded one
   edge late from the head flop, so the decision no longer reaches the row
   multiplexers;
-- the head's commit point is one register, and the head slot is kept one-hot;
+- the head's commit point is one value, with a register copy for each slot's
+  shift, and the head slot is kept one-hot;
 - commit's store increment is registered as pending;
 - the drain decision starts from flop copies of the tag fields of its two
   entries;

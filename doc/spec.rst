@@ -228,8 +228,9 @@ a clock gate's SE leaves the gate's output without a clock in static timing,
 so about two thirds of the scan flops would go untimed. With ``scan_en`` free,
 shift mode times the shift path of every scan flop, the capture cycle at
 100 MHz, the ``scan_en`` buffer tree and the clock gates' SE checks. In
-functional mode ``scan_en`` is held at 0. Every one of the 8,640 scan flops
-must have setup and hold checks at its SI pin in both modes.
+functional mode ``scan_en`` is held at 0. Every one of the scan flops (8,380 at
+window depth 4 in the 1.0 GHz grade's synthesized netlist) must have setup
+and hold checks at its SI pin in both modes.
 
 The chains are stitched by location after global placement and stitched again
 once the clock tree is built. The second pass keeps each chain's flops and

@@ -274,7 +274,6 @@ module vrob #(
         .drain                   (drain),
         .fresh_clear_valid       (fresh_clear_valid),
         .fresh_clear_entry       (fresh_clear_entry),
-        .lowest_write_enable     (record_write_enable),
         .lowest_candidate        (record_candidate),
         .lowest_write_entry      (record_write_entry),
         .lowest_write_group      (lowest_write_group),

@@ -25,7 +25,6 @@ module vrob_alloc (
 
     input  wire [1:0]    fresh_clear_valid,
     input  wire [13:0]   fresh_clear_entry,
-    input  wire          lowest_write_enable,
     input  wire          lowest_candidate,
     input  wire [6:0]    lowest_write_entry,
     input  wire [5:0]    lowest_write_group,
@@ -213,7 +212,10 @@ module vrob_alloc (
 
             assign write = stage_valid & (stage_entry == entry);
             assign clear_fresh = (fresh_clear_valid[0] & (fresh_clear_entry[6:0] == entry)) | (fresh_clear_valid[1] & (fresh_clear_entry[13:7] == entry));
-            assign lower = lowest_write_enable & (lowest_write_entry == entry);
+            // Compare with the entry's lowest group
+            // The record's write enable comes from the coalescer's read of
+            // these flops, so both compares must stay the same.
+            assign lower = lowest_candidate & (lowest_write_entry == entry) & ({1'b0, lowest_write_group} < lowest);
             assign sent = (sent_valid[0] & (sent_entry[6:0] == entry))
                         | (sent_valid[1] & (sent_entry[13:7] == entry))
                         | (sent_valid[2] & (sent_entry[20:14] == entry))

@@ -88,9 +88,30 @@ module vrob_commit #(
     // Commit point of the head
     // Only the head can have committed part of its groups, because the entry
     // after it commits only with a retiring head and is the head next cycle.
-    // One register therefore serves every slot, and it is ready at the start
-    // of the cycle for the shift below.
-    reg [6:0] head_point;
+    // One commit point therefore serves every slot, and it is ready at the
+    // start of the cycle for the shift below.
+    reg  [6:0] head_point;
+    wire [6:0] next_point;
+    wire       clear_point;
+
+    // Copy the commit point for each slot's shift
+    // Every copy loads the same clear and next value as head_point, so they
+    // are equal after the first edge. Each is an instance of its own module,
+    // because synthesis merges equal registers within a module.
+    wire [7*WINDOW_DEPTH-1:0] slot_point;
+
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < WINDOW_DEPTH; copy = copy + 1) begin : point_copy
+            vrob_point_copy point_register (
+                .clk        (clk),
+                .clear      (clear_point),
+                .next_point (next_point),
+                .point      (slot_point[7*copy +: 7])
+            );
+        end
+    endgenerate
 
     // Shift every slot to the commit point, then select the head
     // The shift needs only flops, so it runs beside the head select, which
@@ -105,9 +126,9 @@ module vrob_commit #(
         head_shifted = 8'd0;
         head_fault_point = 1'b0;
         for (slot = 0; slot < WINDOW_DEPTH; slot = slot + 1) begin
-            shifted = (slot_done[64*slot +: 64] & ~slot_fault[64*slot +: 64]) >> head_point;
+            shifted = (slot_done[64*slot +: 64] & ~slot_fault[64*slot +: 64]) >> slot_point[7*slot +: 7];
             head_shifted = head_shifted | ({8{head_select[slot]}} & shifted[7:0]);
-            head_fault_point = head_fault_point | (head_select[slot] & slot_fault[64*slot + head_point[5:0]]);
+            head_fault_point = head_fault_point | (head_select[slot] & slot_fault[64*slot + slot_point[7*slot +: 6]]);
         end
     end
 
@@ -237,13 +258,14 @@ module vrob_commit #(
         next_advanced = next_advanced | ({7{next_take[7]}} & 7'd8);
     end
 
+    assign clear_point = reset | flush | next_retire;
+    assign next_point = head_retire ? next_advanced : head_advanced;
+
     always @(posedge clk) begin
-        if (reset | flush | next_retire) begin
+        if (clear_point) begin
             head_point <= 7'd0;
-        end else if (head_retire) begin
-            head_point <= next_advanced;
         end else begin
-            head_point <= head_advanced;
+            head_point <= next_point;
         end
     end
 
