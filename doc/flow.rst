@@ -418,7 +418,8 @@ and ``cts_repair.tcl`` does it instead, in this order:
    and the step is off.
 #. It restitches the scan chains along the tree (see *Scan*).
 #. It repairs setup and hold at both corners (``CORNERS = slow fast``) with
-   ``repair_timing``.
+   ``repair_timing``, setup to a margin of ``VROB_TREE_SETUP_MARGIN``
+   (25 ps).
 #. It lifts the case analysis on ``scan_en``, times it as an input at the mean
    clock arrival with no delay, and runs a second hold repair, which covers
    the shift paths of the gated registers and the ``scan_en`` tree. The setup
@@ -468,7 +469,11 @@ to M7 and clocks on M4 to M7, with 25% of every layer's capacity held back.
 Global route of r14 used 41% of M2, 40% of M3, 26% of M4 and less above, with
 no overflow, so the stock adjustment was kept. ORFS repairs the design and the
 timing at both corners on the global routes, with a hold margin of 10 ps that
-the setup hook sets for this step alone. Extraction left the fast corner's hold
+the setup hook sets for this step alone, and a setup margin of
+``VROB_ROUTE_SETUP_MARGIN`` (25 ps), which the hook passes to ORFS as
+``SETUP_SLACK_MARGIN``. The setup margin stands for what detailed route takes:
+trial C4 left global route at +0.1 ps and the extracted routes read -22.9 ps
+(run r27). Extraction left the fast corner's hold
 on some input port paths about 5 ps below the global-route estimate, and a
 margin of 5 ps there gave -2.4 ps on the final layout (r13).
 ``flow/route_report.tcl`` writes ``grt_timing.txt``. The register files have no

@@ -90,6 +90,10 @@ export VROB_RESTITCH_TREE ?= 1
 export VROB_PORT_CLOCK ?= 0
 # Setup margin in ps of the repair after global placement, with ideal clocks (flow/place_repair.tcl).
 export VROB_PLACE_SETUP_MARGIN ?= 90
+# Setup margins in ps of the repairs after the tree (flow/cts_repair.tcl) and on the global routes
+# (flow/route_setup.tcl). Trial C4 of run r26 left global route at +0.1 ps and lost 23 ps in detailed route (run r27).
+export VROB_TREE_SETUP_MARGIN ?= 25
+export VROB_ROUTE_SETUP_MARGIN ?= 25
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
 export HOLD_SLACK_MARGIN = 5

@@ -152,7 +152,7 @@ report_clock_skew -hold
 # Repair setup and hold at both corners
 source $::env(VROB_FLOW)/macro_hold.tcl
 vrob_macro_hold_margin 1
-repair_timing_helper
+repair_timing_helper -setup_margin $::env(VROB_TREE_SETUP_MARGIN)
 vrob_macro_hold_margin 0
 lappend report {*}[vrob_slack_lines "after repair"]
 

@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # (dispatch_pc into alloc/stage_pc), so this repair keeps 10 ps where the one after the tree keeps 5.
 set ::env(HOLD_SLACK_MARGIN) 10
 
+# Repair setup on the global routes with margin for detailed route
+set ::env(SETUP_SLACK_MARGIN) $::env(VROB_ROUTE_SETUP_MARGIN)
+
 # Repair the macro inputs with more hold margin
 source $::env(VROB_FLOW)/macro_hold.tcl
 vrob_macro_hold_margin 1
