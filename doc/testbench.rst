@@ -218,7 +218,8 @@ plusargs                 what the run does
                          order, two faulting groups in every entry number in both orders, a flush
                          while older tags are still owed, reports and dispatch in the flush cycle,
                          random traffic with frequent faults, flushes into lanes holding 0, 1 and 2
-                         reports, and three or four faulting groups in every entry number.
+                         reports, three or four faulting groups in every entry number, and two
+                         faulting groups of one entry in one cycle on every ordered pair of lanes.
 ``+test=fence``          Acknowledge in the cycle a fence reaches the head, a fault and flush
                          between a committed store and a fence, stores with no groups, a fence with
                          no groups ahead of a store, the store count limit with 70 stores, stores
@@ -269,12 +270,15 @@ figure                                value     required
 ====================================  ========  =========================
 
 The twelve runs take 5 to 8 s of wall time together on the RTL in your own
-Verilator build. In the sign-off's bench check they took 23.4 s of simulation
-on the RTL of the current checkout and 25.8 s on the RTL with the per-entry
-compare, of which ``+test=fault`` takes about 3 s. The sign-off's gate-level
-check passed all twelve runs on the synthesized netlist of the current
-checkout, from three random starts and from all ones. The final netlist was
-not run, because no routed database was built with this bench.
+Verilator build. In the sign-off's bench check (``signoff run
+signoff/vrob.toml --only design,bench``) on the RTL of the current checkout
+they took 29.0 s of simulation, of which ``+test=fault`` took 4.9 s. The lane
+pair phase adds about 7,600 core cycles to ``+test=fault``, which ends at 38.1
+us instead of 30.5 us. The sign-off's gate-level check passed all twelve runs
+on the synthesized netlist from three random starts and from all ones, on the
+bench without the lane pair phase. The bench with that phase has not been run
+on a netlist, and the final netlist was not run, because no routed database
+was built with this bench.
 
 Mutants
 -------
@@ -319,8 +323,8 @@ Additions for the 1.0 GHz grade
 -------------------------------
 
 The bench keeps every run, stimulus and check of release 1.1 and adds the
-following. The two phases of ``+test=fault`` come after its random traffic,
-so the traffic before them is drawn as before.
+following. The three phases of ``+test=fault`` come after its random traffic,
+in the order of the table, so the traffic before them is drawn as before.
 
 =========================  =============================  ====================================================
 addition                   runs                           what it checks
@@ -338,22 +342,30 @@ flush into held lanes      ``+test=fault``                eight flushes while la
 faults in every entry      ``+test=fault``                six passes over all 128 entry numbers with three or
                                                           four faulting groups each, checked at ``vstart``
                                                           and cause
+faults on every lane pair  ``+test=fault``                two faulting groups of one 8-group entry reach the
+                                                          lanes in one cycle, with the six clean groups on
+                                                          the other lanes. Every ordered pair of lanes
+                                                          (56) carries the lower group on its first lane,
+                                                          in eight consecutive cycle phases, so that each
+                                                          lane both wins and loses the fault pick. An entry
+                                                          with no groups goes ahead of each case, so the
+                                                          entry number moves on
 =========================  =============================  ====================================================
 
-The fault sequences of the last phase are 15, 10, 13, 12, then 54, 52, 53,
-then 54, 59, 55, then 35, 32, 33, then 41, 44, 37, and last 30 followed by
-20 and 12 in one cycle on two lanes, so that the VROB chooses their order.
-The lowest group comes first, in the middle and last. Three faults are
-needed because the record is written from the coalescer's compare, while an
-entry's own compare only sets the group that later faults are compared with.
-A wrong compare in one entry therefore shows only at the third fault of that
-entry. Every bit of both sides of the compare, stuck at 0, stuck at 1 or
-inverted, changes the reported fault for at least one sequence, with two
-kinds of exception. The constant top bit of the new group stuck at 0 changes
-nothing. Bit 0 of either side, bit 1 of the new group stuck at 0 and bit 1 of
-the lowest group stuck at 1 change the compare only for equal or adjacent
-groups, and since no group lies between two adjacent ones, no later fault can
-show the difference.
+The fault sequences of the faults in every entry are 15, 10, 13, 12, then 54,
+52, 53, then 54, 59, 55, then 35, 32, 33, then 41, 44, 37, and last 30
+followed by 20 and 12 in one cycle on two lanes, so that the VROB chooses
+their order. The lowest group comes first, in the middle and last. Three
+faults are needed because the record is written from the coalescer's compare,
+while an entry's own compare only sets the group that later faults are
+compared with. A wrong compare in one entry therefore shows only at the third
+fault of that entry. Every bit of both sides of the compare, stuck at 0, stuck
+at 1 or inverted, changes the reported fault for at least one sequence, with
+two kinds of exception. The constant top bit of the new group stuck at 0
+changes nothing. Bit 0 of either side, bit 1 of the new group stuck at 0 and
+bit 1 of the lowest group stuck at 1 change the compare only for equal or
+adjacent groups, and since no group lies between two adjacent ones, no later
+fault can show the difference.
 
 Each addition was seen to fail on the fault that it targets and to pass on
 the RTL of the current checkout and on the RTL with the per-entry compare and
@@ -370,8 +382,8 @@ lane)                                          that no entry is owed. With the r
                                                all 12 pass. The sign-off's default draw (``link[2]``) is
                                                caught by ``+test=fence``
 bit 4 of the new group stuck at 1 in one       ``+test=fault`` fails for each of the 128 entries, from
-entry's compare, for each entry in turn        the last phase. The bench of release 1.1 passes for
-                                               entries 0, 1, 63, 64, 124 and 127
+entry's compare, for each entry in turn        the faults in every entry. The bench of release 1.1
+                                               passes for entries 0, 1, 63, 64, 124 and 127
 every bit of both sides stuck or inverted      ``+test=fault`` fails for every fault except those named
 in entries 0, 8, 16 up to 120, 124 and 127     above
 the first reset release moved onto a core      ``reset pin changed within 0.030 ns of a clock edge``
@@ -383,6 +395,11 @@ ready flop held low after the first stall      ``lane_ready[0] low for 18 cycles
                                                run first
 flush phase without its reports                ``no flush met a lane holding exactly 1 reports``, and
                                                the same for 2
+lane 2 takes a faulting report that lost the   ``+test=fault`` fails in the lane pair phase, once the
+fault pick (line 129 of                        lower group is on lane 2, with
+``rtl/vrob_coalesce.v``)                       ``fault of head entry 99 not reported within 65 cycles``.
+                                               The other 11 runs pass, and so does ``+test=fault``
+                                               without the phase
 =============================================  ==========================================================
 
 To repeat a hand-made fault, copy ``rtl`` to a scratch folder, change the
@@ -392,12 +409,16 @@ of ``vrob_lane_buffer.v``, or ``.clk (clk)`` of ``behind_gate`` becomes
 ``.clk (~clk)``. For the compare, the per-entry compare in ``vrob_alloc.v``
 is given an operand that ORs ``6'd16`` into ``lowest_write_group`` when
 ``entry`` equals a value read with ``$value$plusargs``, so that one build
-serves every entry.
+serves every entry. For the fault pick, ``| (lane == 2)`` is added inside the
+parentheses of the ``report_take`` assignment in ``vrob_coalesce.v``, and the
+run is ``build/tb/obj/Vvrob_tb +test=fault +period_ns=1.000``.
 
-The sign-off's mutation check on this bench and the RTL with the per-entry
-compare and the commit point copies (``signoff run signoff/vrob.toml --only
-design,coverage,mutants``, with ``--seed 2`` and ``--seed 3`` for the other
-draws) gave these results. Proved mutants are replaced and not counted:
+The sign-off's mutation check on this bench, with the faults on every lane
+pair, and the RTL of the current checkout, which has the per-entry compare
+and the commit point copies (``signoff run signoff/vrob.toml --only
+design,coverage,mutants -j 3``, with ``--seed 2`` and ``--seed 3`` for the
+other draws), gave these results. Proved mutants are replaced and not
+counted:
 
 =============  ==============  ==============  ==========================================================
 draw           all modules     control logic   survivors
@@ -409,11 +430,9 @@ default        29 of 30        18 of 20        the three of release 1.1 above, n
                                                (``rtl/vrob_sram_128x64.v``, line 14), reset value of
                                                entry 4's fresh flag inverted (``rtl/vrob_alloc.v``,
                                                line 253)
-``--seed 3``   27 of 30        20 of 20        clock inverted at the read clock of ``payload_low``,
+``--seed 3``   28 of 30        20 of 20        clock inverted at the read clock of ``payload_low``,
                                                ``ring_reset_sync.first`` stuck at 0
-                                               (``rtl/vrob_sync.v``, line 16), lane 2 taking a
-                                               faulting report that lost the fault pick
-                                               (``rtl/vrob_coalesce.v``, line 129)
+                                               (``rtl/vrob_sync.v``, line 16)
 =============  ==============  ==============  ==========================================================
 
 The two former survivors were caught by ``+test=fence`` in their draws. The
@@ -423,13 +442,21 @@ point that feeds them in ``rtl/vrob_commit.v`` were drawn four times and caught 
 ``+test=short`` and ``+test=workload``. No survivor lies in the per-entry
 compare or in the point copies.
 
-The last survivor of ``--seed 3`` could be caught. It drops the lower of two
-faulting reports that arrive in one cycle when lane 2 carries it and the
-other lane wins the pick. Commit should then wait for a group that never
-becomes done, which the model reports after 64 cycles. A case with two faults
-in one cycle on every pair of lanes, with the lower group on either lane,
-would show it. The bench does not have that case yet, and the reasoning has
-not been tried on a hand-made copy.
+The default and ``--seed 2`` draws give the same fractions and survivors as
+before the lane pair phase was added. The ``--seed 3`` draw takes the same
+mutants as before. Without the lane pair phase, a third mutant survived in it,
+with which lane 2 takes a faulting report that lost the fault pick
+(``rtl/vrob_coalesce.v``, line 129). The report then leaves the lane buffer
+without being recorded. When it carries the lower of two faulting groups,
+commit waits for a group that never becomes done. The bench without the phase
+sends lane 2 a fault together with another one in 33 cycles, 32 of them in the
+last pass of the faults in every entry and one in the random traffic of
+``+test=conflict``. A probe in a scratch copy of the RTL showed that lane 2
+wins the pick in all of them. In the faults in every entry, each pairing of
+lanes meets the rotating lane priority at the same phase in every round. The
+lane pair phase sweeps all eight phases for every ordered pair of lanes. The
+sign-off's ``--seed 3`` draw now catches the mutant with ``+test=fault`` and
+the same error as the hand-made copy.
 
 Running one run
 ---------------

@@ -1703,6 +1703,7 @@ module vrob_tb;
 
     flush_held_lanes();
     faults_in_every_entry();
+    fault_pairs_on_every_lane_pair();
   endtask
 
   // Lanes 0 to 5 stall on six entries of two parities while lane 6 sends one
@@ -1804,6 +1805,60 @@ module vrob_tb;
         wait_scalar(300);
         wait_retired(300);
       end
+    end
+    flush_delay = 6;
+    wait_quiet(500);
+  endtask
+
+  // Two faulting reports of one entry reach the lanes in the same cycle, the
+  // lower group on the first lane of the pair. Each pair is sent in eight
+  // consecutive cycle phases, because the VROB rotates the lane that wins the
+  // fault pick and the bench cannot see the rotation.
+  task automatic fault_pairs_on_every_lane_pair();
+    int slots [2];
+    longint seqs [2];
+    instr_t instr;
+    longint start;
+    $display("fault: two faulting groups of one entry in one cycle on every ordered pair of lanes");
+    flush_delay = 0;
+    lane_gap = 0;
+    lane_delay = 0;
+    for (int low_lane = 0; low_lane < 8; low_lane++) begin
+      for (int high_lane = 0; high_lane < 8; high_lane++) begin
+        if (high_lane == low_lane)
+          continue;
+        for (int phase = 0; phase < 8; phase++) begin
+          int low;
+          int high;
+          int lane;
+
+          // Move the entry number on with an entry that has no groups
+          instr = make_instr(0, 1, CLASS_ALU);
+          dispatch_one(instr, slots[0], seqs[0]);
+          instr = make_instr(8, 1, phase % 3);
+          instr.policy = 3'(POLICY_MANUAL);
+          dispatch_one(instr, slots[1], seqs[1]);
+
+          // Send both faults and the clean groups in a cycle of the given phase
+          low = pick(0, 6);
+          high = pick(low + 1, 7);
+          start = next_sample() + 1;
+          start += (phase - start % 8 + 8) % 8;
+          add_report(low_lane, slots[1], seqs[1], low, 1, 12'(rand32()), 8'(rand32()), start);
+          add_report(high_lane, slots[1], seqs[1], high, 1, 12'(rand32()), 8'(rand32()), start);
+          lane = 0;
+          for (int g = 0; g < 8; g++)
+            if (g != low && g != high) begin
+              while (lane == low_lane || lane == high_lane)
+                lane++;
+              add_report(lane, slots[1], seqs[1], g, 0, 0, 0, start);
+              lane++;
+            end
+          wait_scalar(300);
+          wait_retired(300);
+        end
+      end
+      $display("fault: pairs with the lower group on lane %0d done", low_lane);
     end
     flush_delay = 6;
     wait_quiet(500);
