@@ -507,16 +507,27 @@ into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
    tree, and reports slack.
 #. It removes the filler cells and, on the extracted parasitics, repairs slew
    and capacitance with a 5% margin, hold with a margin of 4 ps (the macro
-   inputs with their extra 15 ps), and then setup.
+   inputs with their extra 15 ps), and then setup to a margin of
+   ``VROB_ECO_SETUP_MARGIN`` (15 ps) by sizing and Vt swaps only. A net that
+   the repair creates or splits has no parasitics in this session and is timed
+   with no wire, and a pin swap keeps the cell's master, so the reroute list
+   misses it. With buffering, cloning and pin swaps, a margin of 15 ps on
+   r27's database read +15.1 ps before the reroute and -29.3 ps after it.
+   By sizing alone it read +15.4 and +14.5 ps (run r32).
 #. It frees ``scan_en`` from its constant, times it as an input at the mean
    clock arrival with no delay, and repairs hold once more with the same
    margin, since shift mode times its paths to the SE pins and the
    functional repair does not see them (run r23 missed that hold by 3.5 ps
    at the fast corner before this step).
-#. It locks every cell that is neither new nor resized, legalizes the rest,
-   and unlocks them again, so that only new and resized cells move.
+#. It locks every cell that is neither new nor resized to another footprint,
+   legalizes the rest, and unlocks them again, so that only new and resized
+   cells move. A Vt twin keeps its place and its wires.
 #. It destroys the wires of every net that touches a new or resized cell,
    routes those nets again (incremental global route, then detailed route).
+#. It extracts the design (OpenRCX with the platform's rules), reads the new
+   SPEF at each corner and reports setup and hold as ``rerouted``. When setup
+   at SS is negative there, it repeats the repair and the reroute once, and
+   it reports a slack under the margin.
 #. It swaps each logic cell with at least 60 ps of setup slack from SLVT to
    its LVT twin (``flow/eco_power.tcl``), and keeps a swap only when every pin
    it moves keeps 30 ps of setup, 10 ps of hold (the macro inputs their extra
@@ -575,7 +586,7 @@ target                     what it does                                         
 ``make cts``               clock tree and the repair after it                          5 min
 ``make route``             global route, detailed route and filler cells               27 to 35 min
 ``make finish``            final report, SPEF and GDS (``make gds`` is the same)       4 min
-``make eco``               the routed ECO, then its final report and GDS               15 min
+``make eco``               the routed ECO, then its final report and GDS               40 min
 ``make check-clock-tree``  skew, insertion and slew of the clock trees, both modes     3 min
 ``make flow-route-image``  the layout picture ``runs/vrob_routed.png``                 under 1 min
 ``make flow-step``         one ORFS step, named by ``STEP``                            \-

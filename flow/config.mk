@@ -94,6 +94,9 @@ export VROB_PLACE_SETUP_MARGIN ?= 90
 # (flow/route_setup.tcl). Trial C4 of run r26 left global route at +0.1 ps and lost 23 ps in detailed route (run r27).
 export VROB_TREE_SETUP_MARGIN ?= 25
 export VROB_ROUTE_SETUP_MARGIN ?= 25
+# Setup margin in ps of the routed ECO's repair by sizing (flow/eco.tcl), which held within 0.9 ps after the reroute
+# on r27's database (run r32).
+export VROB_ECO_SETUP_MARGIN ?= 15
 # Most scan hops have 0 to 20 ps of hold slack at the fast corner, so a margin of 20 ps took over
 # 10,000 buffers. Hold is repaired again on the global routes.
 export HOLD_SLACK_MARGIN = 5

@@ -16,108 +16,155 @@ set report [vrob_slack_lines "routed"]
 
 # Take out the filler cells
 remove_fillers
-set existing {}
-foreach inst [$block getInsts] {
-    dict set existing [$inst getName] [[$inst getMaster] getName]
-}
-
-# Repair slew and capacitance on the extracted parasitics
-# In the first clean build a BUFx10 in the refill queue drove 98 loads at 342 ps of slew at the fast corner,
-# over the Liberty's 320 ps, where the global-route estimate had kept it under.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-lappend report {*}[vrob_slack_lines "design repaired"]
-
-# Repair hold, then setup, on the extracted parasitics
-# The parasitics are final here, so 4 ps covers the difference from the sign-off's extraction. The macro inputs
-# keep their extra 15 ps, since on r14 rerouting beside them moved their slack by up to 6 ps.
 source $::env(VROB_FLOW)/macro_hold.tcl
-vrob_macro_hold_margin 1
-repair_timing -hold -hold_margin 4 -verbose
-vrob_macro_hold_margin 0
-repair_timing -setup -setup_margin 0 -verbose
-lappend report {*}[vrob_slack_lines "repaired"]
+define_process_corner -ext_model_index 0 X
 
-# Repair hold on the scan enable
-# The functional constraints hold scan_en at 0, so the repairs above leave out its paths to the SE pins, which shift
-# mode times as an input at the mean clock arrival with no delay. Run r23 missed that hold by up to 3.5 ps at the
-# fast corner on four SE pins of one refill row, so scan_en is freed for one more hold repair, as in the tree step.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin 4 -verbose
-unset_path_exceptions -setup -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
-lappend report {*}[vrob_slack_lines "scan enable repaired"]
-
-# Legalize the new and resized cells around the locked ones
-set changed {}
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $existing $name]} {
-        lappend changed $inst
-        incr added
-    } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Repair, reroute and extract in up to two rounds
+# The setup margin holds after the reroute only if the repair sees the wires that the router will build. A net
+# that the repair creates or splits has no parasitics here and is timed with no wire at all, so in run r27 a
+# margin of 15 ps read +15.1 ps before the reroute and -29.3 ps after it. Setup is therefore repaired by sizing
+# and Vt swaps only, which keep every net and its extracted RC. The second round runs only when the extracted
+# slack after the first reroute is under zero.
+set setup_margin $::env(VROB_ECO_SETUP_MARGIN)
+for {set round 1} {$round <= 2} {incr round} {
+    set existing {}
+    foreach inst [$block getInsts] {
+        dict set existing [$inst getName] [[$inst getMaster] getName]
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-lappend report "added $added cells, resized [expr {[llength $changed] - $added}]"
+    global_route -start_incremental
 
-# Reroute every net that touches a new or resized cell
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
-        dict set touched [$net getName] 1
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    # Repair slew, capacitance and hold in the first round
+    # In the first clean build a BUFx10 in the refill queue drove 98 loads at 342 ps of slew at the fast corner,
+    # over the Liberty's 320 ps, where the global-route estimate had kept it under. The parasitics are final
+    # here, so 4 ps of hold covers the difference from the sign-off's extraction. The macro inputs keep their
+    # extra 15 ps, since on r14 rerouting beside them moved their slack by up to 6 ps.
+    if {$round == 1} {
+        repair_design -slew_margin 5 -cap_margin 5 -verbose
+        lappend report {*}[vrob_slack_lines "design repaired"]
+        vrob_macro_hold_margin 1
+        repair_timing -hold -hold_margin 4 -verbose
+        vrob_macro_hold_margin 0
+    }
+
+    # Repair setup by sizing only
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -verbose
+    lappend report {*}[vrob_slack_lines "repaired $round"]
+
+    # Repair hold on the scan enable
+    # The functional constraints hold scan_en at 0, so the repairs above leave out its paths to the SE pins, which
+    # shift mode times as an input at the mean clock arrival with no delay. Run r23 missed that hold by up to
+    # 3.5 ps at the fast corner on four SE pins of one refill row, so scan_en is freed for one more hold repair,
+    # as in the tree step.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -max 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    repair_timing -hold -hold_margin 4 -verbose
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+    lappend report {*}[vrob_slack_lines "scan enable repaired $round"]
+
+    # Sort the changed cells
+    # A Vt twin has the same LEF apart from its implant layer, so it is neither moved nor has its wires destroyed.
+    set changed {}
+    set locked {}
+    set added 0
+    set resized 0
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $existing $name]} {
+            lappend changed $inst
+            incr added
+            continue
+        }
+        set before [dict get $existing $name]
+        if {$before ne $master && [regsub {_ASAP7_75t_S?L$} $before {}] ne [regsub {_ASAP7_75t_S?L$} $master {}]} {
+            lappend changed $inst
+            incr resized
+            continue
+        }
+        if {$before ne $master} {
+            incr swapped
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-lappend report "rerouted [dict size $touched] nets"
-global_route -end_incremental
 
-# Route, freeing the nets of pins that the router finds no access to
-# On the first clean build the router stopped with DRT-1231 on a scan-enable pin far from every change, a pin
-# that the existing wires had left without an access point. Its net's wire is destroyed and the route run again.
-set freed 0
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt >= 5 || ![llength $pins]} {
-        error "detailed route failed on attempt $attempt: $message"
+    # Legalize the new and resized cells around the locked ones
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    foreach {line name} $pins {
-        set inst [$block findInst [file dirname $name]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed route: no pin $name in the database"
+    lappend report "round $round: added $added cells, resized $resized, $swapped Vt swaps in place"
+
+    # Reroute every net that touches a new or resized cell
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+            dict set touched [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    }
+    lappend report "round $round: rerouted [dict size $touched] nets"
+    global_route -end_incremental
+
+    # Route, freeing the nets of pins that the router finds no access to
+    # On the first clean build the router stopped with DRT-1231 on a scan-enable pin far from every change, a pin
+    # that the existing wires had left without an access point. Its net's wire is destroyed and the route run again.
+    set freed 0
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {$attempt >= 5 || ![llength $pins]} {
+            error "detailed route failed on attempt $attempt: $message"
         }
-        incr freed
-        puts "Freed net [$net getName] of pin $name"
+        foreach {line name} $pins {
+            set inst [$block findInst [file dirname $name]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "detailed route: no pin $name in the database"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr freed
+            puts "Freed net [$net getName] of pin $name"
+        }
+    }
+    lappend report "round $round: detailed route in $attempt attempts, $freed nets freed for pin access"
+
+    # Extract the new routes and time them
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    foreach corner [sta::scenes] {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+    }
+    set lines [vrob_slack_lines "rerouted $round"]
+    lappend report {*}$lines
+    set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+    if {$wns >= 0} break
+    if {$round < 2} {
+        puts [format "Setup WNS %.1f ps at slow after the reroute, so the repair runs again" $wns]
     }
 }
-lappend report "detailed route in $attempt attempts, $freed nets freed for pin access"
+if {$wns < $setup_margin} {
+    lappend report [format "rerouted setup WNS %.1f ps at slow, under the repair margin of %s ps" $wns $setup_margin]
+}
 
 # Recover power on the paths with setup slack
 # Only Vt twins are swapped, after the route and outside the incremental global route. An LVT cell and its SLVT
