@@ -19,7 +19,6 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(VROB_FLOW)/macro_hold.tcl
-define_process_corner -ext_model_index 0 X
 
 # Repair, reroute and extract in up to two rounds
 # The setup margin holds after the reroute only if the repair sees the wires that the router will build. A net
@@ -148,9 +147,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     lappend report "round $round: detailed route in $attempt attempts, $freed nets freed for pin access"
 
-    # Extract the new routes and time them
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    # Extract the new routes in a session of their own and time them
+    # OpenRCX orders every net's wire before it extracts, and that drops the router's patch rectangles (93,468 on
+    # the routed database of run r33), so the written database lost them and its GDS failed the sign-off's wire
+    # check. The extraction therefore reads a copy of the database, and this session's wires stay as routed.
+    write_db $::env(RESULTS_DIR)/6_0_eco_route.odb
+    set ::env(VROB_EXTRACT_ODB) $::env(RESULTS_DIR)/6_0_eco_route.odb
+    set ::env(VROB_EXTRACT_SPEF) $::env(RESULTS_DIR)/6_0_eco.spef
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(VROB_FLOW)/eco_extract.tcl \
+        > $::env(LOG_DIR)/6_0_eco_extract_$round.log 2>@1
     foreach corner [sta::scenes] {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
     }

@@ -1,0 +1,6 @@
+# VROB routed ECO extraction
+
+read_db $::env(VROB_EXTRACT_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VROB_EXTRACT_SPEF)
