@@ -240,7 +240,8 @@ covers it, and a row marked open is not covered yet.
        route with the built tree (at least -10 ps), before detailed routing.
      - placed and global-route timing in each trial's run record; run r26,
        where trial C4 met both parts (+92.0 ps placed, +0.1 ps after the
-       global-route repair)
+       global-route repair); run r31 on the frozen RTL (+93.6 ps placed,
+       +26.0 ps after the global-route repair), routed at +16.6 ps in r33
    * - G2
      - A register added to the loop from the skid count through the merge to
        the skid load enables makes the stall reach the lane a cycle later. A

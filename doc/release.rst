@@ -16,6 +16,57 @@ release  commit       run    change
 1.0      94a77e3      r22    first hand-off
 =======  ===========  =====  ================================================
 
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is a 1.0 GHz grade (``core_clk`` at 1.000 ns at SS) that drops
+in for release 1.1: the die, the macros and their row, the pins and their
+order, the port budgets in ns, both modes and every behaviour of *VROB
+interface* are kept. It is not released yet, and release 1.1 is the current
+release.
+
+The grade's RTL and bench are frozen at commit 445d2b4. The RTL is that of
+ae46d24, and the bench is release 1.1's with the additions of 89dba43 and
+445d2b4 (*VROB testbench*, Additions for the 1.0 GHz grade). The bench is to
+be locked at 445d2b4 before the release is built.
+
+==========================================  ===============================================
+change                                      commit
+==========================================  ===============================================
+lane buffer with an offer register, shift   2901ea6
+ahead of the head select
+compare of the lowest faulting group in     ae46d24
+every entry, commit point copy per slot
+bench additions                             89dba43, 445d2b4
+equivalence proofs (``make prove-*``)       ae46d24
+repair margins after the tree and on the    3af1307
+global routes
+routed ECO that repairs by sizing and       7901c01, 2191f9b
+times its extracted reroute
+==========================================  ===============================================
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Closed: the RTL and bench of the grade, with the bench passing at
+1.000 ns, coverage, mutants in three draws, gatesim on the synthesized and
+final netlists of the routed trial, the design reviews (G, R and F rows of
+*VROB design review*) and the equivalence proofs. The routed trial r33
+(``runs/r33-routed-freeze.rst``, checkout at 7901c01) met setup at SS by
++16.6 ps in func mode, hold at every corner in both modes (+4.6 ps at
+worst), the port skew (26.1 ps), SLVT (1.5%) and IR (1.23% at worst).
+
+Open:
+
+- The trial's sign-off failed on routing, DRC and LVS, because the ECO's
+  extraction in its own session dropped the router's patch rectangles.
+  2191f9b fixes the ECO, and the trial's ECO was run again with it, but that
+  database was not signed off here.
+- The block's own power is 15.27 mW against 13.02 mW in release 1.1.
+- The clean ``make signoff SIGNOFF_ARGS=--record`` and ``--release`` of the
+  release commit, its views, the integration note at 1.000 ns, the release's
+  before-and-after section and the 2.0 database timed at 1.111 ns.
+
 Release 1.1
 -----------
 

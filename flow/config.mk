@@ -102,9 +102,9 @@ export VROB_ECO_SETUP_MARGIN ?= 15
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
-# Resistance-aware global route moved the long critical nets onto M6 and M7 and took the worst estimate before repair
-# from -55.8 to -39.9 ps in run r29, at global route only, so it is off until a routed trial has shown its DRC. The
-# routed ECO's incremental global route does not use it yet.
+# Resistance-aware global route moves the long critical nets onto M6 and M7. It improved the estimate before the
+# global-route repair (run r29, and +10.1 against -1.5 ps in run r31), but routed in detail it read +12.0 ps at SS
+# against +15.6 ps without, with 2.4% more vias and no violation in either (run r33), so it is off.
 export ENABLE_RESISTANCE_AWARE ?= 0
 export PRE_GLOBAL_ROUTE_TCL = $(VROB_FLOW)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(VROB_FLOW)/route_report.tcl

@@ -48,23 +48,23 @@ commit de4134a for release 1.0, and for release 1.1 it changed only where
 the power report gave the reason (4220e8e, clock gates). `doc/release.rst`
 has both releases, with before-and-after tables for 1.1.
 
-| target (the specification's) | release 1.1: measured | run, commit | release 1.0 (r22, 94a77e3) |
-|---|---|---|---|
-| sustained commit rate, at least 8 groups per cycle | 8.0 | bench `+test=workload`, r24, d8d6cfd | 8.0 |
-| lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, r24, d8d6cfd | 5 |
-| two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, r24, d8d6cfd | 1.96 |
-| about 48,000 instances before scan, window depth 4 to 16 | 49,405 cells at depth 4 (45,585 logic cells, 8,640 flops) | sign-off size check, r24, d8d6cfd | 50,887 |
-| core_clk 1.111 ns, setup at SS with 5% OCV, at least +20 ps kept | +21.1 ps (func); shift +548.8 ps | sign-off, r24, d8d6cfd | +22.1 ps; shift +521.9 ps |
-| hold at every corner, 8 ps uncertainty | func and shift SS +23.0, TT +13.2, FF +5.2 ps | sign-off, r24, d8d6cfd | worst +4.1 ps (shift FF) |
-| scan shift at 100 MHz, eight chains | all 8,640 scan flops timed in both modes; 8 chains shift and capture | sign-off, timing-report, scan-shift-sim, scan-capture-sim, r24, d8d6cfd | the same |
-| utilization about 54%, outline about 2:1 | 51.7% (floorplan check); outline 1.95:1 | check-floorplan, r24, d8d6cfd | 52.3% |
-| SLVT at most 32% of instances | 1.7% (918 of 54,406 cells) | check-floorplan, r24, d8d6cfd | 11.8% |
-| signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r24, d8d6cfd | the same |
-| static IR drop within 3% at 1.25 times the power virus (2.4% at the virus); aim 1.6% | VDD 1.08%, VSS 1.17% at the virus (`+test=workload`) | sign-off ir, r24, d8d6cfd | VDD 1.28%, VSS 1.22% |
-| power: the block's own at least 10% below 16.44 mW (release 1.1 aim) | 13.02 mW (-20.5% against r22's 16.37); 25.88 mW with the macro estimates | sign-off power, r24, d8d6cfd | 16.37 mW; 29.24 mW |
-| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r24, d8d6cfd | the same |
-| no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r24, d8d6cfd | the same |
-| coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r24, d8d6cfd | the same |
+| target (the specification's) | release 1.1: measured | run, commit | release 1.0 (r22, 94a77e3) | 1.0 GHz trial r33 (7901c01, not a release) |
+|---|---|---|---|---|
+| sustained commit rate, at least 8 groups per cycle | 8.0 | bench `+test=workload`, r24, d8d6cfd | 8.0 | 8.0 |
+| lane report to freed register, at most 7 cycles | 5 (worst over all twelve runs) | bench, r24, d8d6cfd | 5 | 5 |
+| two retirements per cycle for short instructions | 1.96 (49 in 25 cycles) | bench `+test=short`, r24, d8d6cfd | 1.96 | 1.96 |
+| about 48,000 instances before scan, window depth 4 to 16 | 49,405 cells at depth 4 (45,585 logic cells, 8,640 flops) | sign-off size check, r24, d8d6cfd | 50,887 | 52,744 cells (8,380 flops) |
+| core_clk 1.111 ns, setup at SS with 5% OCV, at least +20 ps kept | +21.1 ps (func); shift +548.8 ps | sign-off, r24, d8d6cfd | +22.1 ps; shift +521.9 ps | at 1.000 ns: +16.6 ps (func), aim +10; shift +313.8 ps |
+| hold at every corner, 8 ps uncertainty | func and shift SS +23.0, TT +13.2, FF +5.2 ps | sign-off, r24, d8d6cfd | worst +4.1 ps (shift FF) | +13.4 / +8.3 / +4.6 ps at SS / TT / FF, both modes |
+| scan shift at 100 MHz, eight chains | all 8,640 scan flops timed in both modes; 8 chains shift and capture | sign-off, timing-report, scan-shift-sim, scan-capture-sim, r24, d8d6cfd | the same | all 8,380 timed; 8 chains shift and capture |
+| utilization about 54%, outline about 2:1 | 51.7% (floorplan check); outline 1.95:1 | check-floorplan, r24, d8d6cfd | 52.3% | 52.6%; the same outline |
+| SLVT at most 32% of instances | 1.7% (918 of 54,406 cells) | check-floorplan, r24, d8d6cfd | 11.8% | 1.5% (858 of 57,326) |
+| signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r24, d8d6cfd | the same | the same |
+| static IR drop within 3% at 1.25 times the power virus (2.4% at the virus); aim 1.6% | VDD 1.08%, VSS 1.17% at the virus (`+test=workload`) | sign-off ir, r24, d8d6cfd | VDD 1.28%, VSS 1.22% | VDD 1.15%, VSS 1.23% |
+| power: the block's own at least 10% below 16.44 mW (release 1.1 aim) | 13.02 mW (-20.5% against r22's 16.37); 25.88 mW with the macro estimates | sign-off power, r24, d8d6cfd | 16.37 mW; 29.24 mW | 15.27 mW own (+17% against 1.1 at 11% more clock rate); 28.15 mW |
+| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r24, d8d6cfd | the same | fail: 1,641 spacing markers and 6 missing shapes, from the ECO's extraction (fixed by 2191f9b, not yet signed off) |
+| no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r24, d8d6cfd | the same | none unknown |
+| coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r24, d8d6cfd | the same | 100%, 99.6% |
 
 The macros have no characterized power, so the sign-off reads a copy of
 their Liberty without the platform's placeholder power (`make macro-libs`) and
@@ -119,47 +119,64 @@ in OpenSTA's incremental worst slack after `replace_cell`, was found for the
 
 ### Release 2.0, the 1.0 GHz grade (in progress on main)
 
+**The grade's RTL and bench are frozen at commit 445d2b4**: the RTL of
+ae46d24 and the bench with its additions for the grade. The bench is to be
+locked at that commit before release 2.0 is built.
+
 Closed on main, each with its run record:
 - The baseline: release 1.1's routed database timed at 1.000 ns reads WNS
   -89.9 ps over 1,420 endpoints, with its path families (`make
   timing-families`, `runs/r25-baseline.rst`).
-- The specification's clock, budget and reset tables at 1.000 ns, the review
-  of the 1.0 GHz plan (G1 to G4) and of the first RTL change in
-  `doc/design_review.rst`.
-- The first RTL change (2901ea6): each lane's oldest report in its own
-  register, so the skid count's select and the clock-gate enable leave the
-  lane loop, and the commit unit's shift ahead of the head select. The bench
-  passes at 1.000 ns (8.0 groups a cycle, 5 cycles, 1.96 retirements), and
-  coverage and mutants pass with two draws.
-- The placement repair margin of 90 ps, which meets the review's rule at
-  placement (+92.0 ps) and global route (+0.1 ps) in run r26.
-- The Vt-swap guard's false reading (cause found, guard fixed).
-- The static drop with the macro estimates scaled to 1.0 GHz, VDD 1.11% and
-  VSS 1.22% on release 1.1's database, and the macro vias' currents
-  (`runs/r28-ir-scaled.rst`).
+- The specification's clock, budget and reset tables at 1.000 ns, and the
+  reviews of the 1.0 GHz plan (G1 to G4), the lane buffer change (R1 to R6)
+  and the freeze changes (F1 to F5) in `doc/design_review.rst`.
+- The RTL: each lane's oldest report in its own register (2901ea6), the
+  shift of every window slot ahead of the head select, a compare of the
+  lowest faulting group in every entry, and a commit point copy per window
+  slot (ae46d24). The bench passes at 1.000 ns (8.0 groups a cycle, 5 cycles,
+  1.96 retirements). Coverage passes (100% of lines, 99.6% of branches), and
+  mutants pass in three draws (29/30 and 18/20, 28/30 and 20/20, 28/30 and
+  20/20) with no survivor in the new RTL (`doc/testbench.rst`).
+- The bench's additions (89dba43, 445d2b4): `lane_ready` against the held
+  reports in every cycle, inputs at their budgets after the edge, faults in
+  every entry, and two faulting reports in one cycle on every lane pair.
+  They catch the two survivors that `signoff/pending` held, which is now
+  empty.
+- Equivalence proofs of the lane buffer against release 1.1's and of both
+  freeze changes, outside CI (`make prove-lane-buffer prove-point-copies
+  prove-lowest-per-entry`).
+- Repair margins of 90, 25 and 25 ps at placement, after the tree and on the
+  global routes (3af1307): +93.6 ps placed, +30.5 ps after the tree and
+  +26.0 ps after the global-route repair (`runs/r31-freeze-trials.rst`).
+- The routed ECO's setup margin now holds after its reroute (7901c01): it
+  repairs by sizing and Vt swaps only and times the extracted result
+  (`runs/r32-eco-margin.rst`).
+- The routed trial of the freeze (run r33, `runs/r33-routed-freeze.rst`,
+  checkout at 7901c01, 6 threads): detailed route with 0 violations, setup at
+  SS **+16.6 ps** in func mode (shift +313.8 ps), hold +13.4 / +8.3 / +4.6 ps
+  at SS / TT / FF in both modes, port skew 26.1 ps (limit 50), SLVT 1.5%,
+  57,326 cells at 52.6% utilization, IR VDD 1.15% and VSS 1.23%, power
+  28.15 mW in all and 15.27 mW of the block's own (release 1.1: 25.88 and
+  13.02 mW). Gatesim, the bench, coverage, mutants, clock-tree, timing
+  report, scan shift and capture and four-state checks passed on it.
 
 Open:
-- Two mutants of the new lane buffer survive and are listed in
-  `signoff/pending` with the bench test that each needs. By the job's rule,
-  no release is built on this RTL until the locked bench has those tests.
-- The read of the lowest faulting group (128 entries) into every entry's
-  lowest-group flops is the block's worst family through placement and
-  global route. A per-entry compare fixed it at placement but left a survivor
-  in one entry's copy, so it was not taken (review row R5).
-- Setup at SS by the sign-off. The routed trial of main's settings (run r27,
-  `runs/r27-routed-trial.rst`) ended with SIGNOFF FAIL: setup -6.1 ps at SS on
-  9 endpoints (commit's head point into the window's loaded flags, then the
-  lowest-group family), the missing views, the record of release 1.1, and a
-  scan input without a buffer, which 42ed5ac fixes. Hold (+5.3 ps worst), the
-  clock check (port skew 28.6 ps against 50), IR (1.21%), DRC, LVS and the
-  bench at 1.000 ns passed there. An ECO setup margin of 15 ps made the
-  routed result worse (-29.3 ps).
-- Release 2.0 itself (a clean `make signoff` and `--release`, views,
-  integration and release notes) is not built.
-- Useful skew on the tree's leaves (run r30) and resistance-aware layer
-  assignment of the long wires to M6 and M7 (run r29) are in the flow but
-  off: the first lost its gain by global route, and the second was judged at
-  global route only (-55.8 to -39.9 ps before repair).
+- The routed trial r33 ended with **SIGNOFF FAIL**: the routing, DRC and
+  LVS checks failed because the ECO's in-session extraction dropped the
+  router's patch rectangles (93,468 down to 5). Commit 2191f9b extracts in a
+  session of its own and keeps them. The trial's ECO has been run again with
+  it, but the sign-off of that database is not recorded here. The rebuilt
+  and record checks compare with release 1.1's views and record, as a new
+  grade must until its release.
+- The block's own power is 17% above release 1.1's (15.27 against
+  13.02 mW), of which 11% is the clock rate; the rest is mostly the lane's
+  second row, which loads in every cycle of the virus (review row R2).
+- Resistance-aware layer assignment was routed (D2 of r33): it gave 2.4%
+  more vias and 3.6 ps less setup than without, so it stays off. Useful skew
+  (run r30) stays off too.
+- Release 2.0 itself: locking the bench at 445d2b4, a clean `make signoff
+  SIGNOFF_ARGS=--record` and `--release`, the views, the integration and
+  release notes, and the 2.0 database timed at 1.111 ns.
 
 ## Hand-off
 
@@ -175,7 +192,8 @@ same command but are not committed, for their size; rebuild them with
 
 The tools the project needs are the installed `signoff` command (the
 project's sign-off, configured in `signoff/vrob.toml`), OpenROAD-flow-scripts
-with OpenROAD and Yosys, Verilator, Icarus Verilog and KLayout. `make model`
+with OpenROAD and Yosys, Verilator, Icarus Verilog and KLayout. The proofs
+also need SymbiYosys with yices. `make model`
 also needs the Debian package rumur, which it installs when missing.
 
     make test          # what CI runs: bench, coverage and mutants through signoff,
@@ -183,6 +201,8 @@ also needs the Debian package rumur, which it installs when missing.
                        # the early constraint check, the floorplan and bump checks
     make bench         # the twelve bench runs alone through signoff
     make model         # the two Murphi models (outside CI, a few minutes)
+    make prove-lane-buffer prove-point-copies prove-lowest-per-entry
+                       # equivalence proofs with SymbiYosys (outside CI, about 17 minutes)
     make place         # synthesis, floorplan and placement (about 15 minutes)
     make finish        # on to the clock tree, routing and GDS (about 1.5 hours more)
     make eco           # the routed ECO and its final database (about 20 minutes)
