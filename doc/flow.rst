@@ -586,7 +586,7 @@ target                     what it does                                         
 ``make cts``               clock tree and the repair after it                          5 min
 ``make route``             global route, detailed route and filler cells               27 to 35 min
 ``make finish``            final report, SPEF and GDS (``make gds`` is the same)       4 min
-``make eco``               the routed ECO, then its final report and GDS               40 min
+``make eco``               the routed ECO, then its final report and GDS               55 min
 ``make check-clock-tree``  skew, insertion and slew of the clock trees, both modes     3 min
 ``make flow-route-image``  the layout picture ``runs/vrob_routed.png``                 under 1 min
 ``make flow-step``         one ORFS step, named by ``STEP``                            \-

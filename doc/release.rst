@@ -60,8 +60,8 @@ Open:
 
 - The trial's sign-off failed on routing, DRC and LVS, because the ECO's
   extraction in its own session dropped the router's patch rectangles.
-  2191f9b fixes the ECO, and the trial's ECO was run again with it, but that
-  database was not signed off here.
+  With 2191f9b the trial's ECO run again passed routing, DRC, LVS and slack,
+  but the full sign-off was not run again on it.
 - The block's own power is 15.27 mW against 13.02 mW in release 1.1.
 - The clean ``make signoff SIGNOFF_ARGS=--record`` and ``--release`` of the
   release commit, its views, the integration note at 1.000 ns, the release's

@@ -63,9 +63,18 @@ database had 93,468 of them, and the ECO's database kept 5, so the corner
 spacing that the patches cover broke on every layer. A test on D1's routed
 database gave the same counts (93,468 before ``extract_parasitics`` and 5
 after it, both written as DEF). Commit 2191f9b extracts a written copy in a
-second session instead, which keeps all 93,468 in the same test. The ECO of
-this trial was run again with that commit, and its sign-off is not part of
-this record.
+second session instead, which keeps all 93,468 in the same test.
+
+The ECO was then run again on the same routed database in a checkout at
+2191f9b (``make eco``, 6 threads, 51 minutes, 05:42 to 06:33). It made the
+same changes and read the same slack (+16.2 ps after the reroute, +16.6 ps
+after the Vt swap), and its DEF keeps 93,488 patch rectangles. ``signoff run
+signoff/vrob.toml --only routing,drc,lvs,slack,parasitics,corners,electrical``
+on that database passed all seven (``runs/r33/rerun_signoff_summary.txt``):
+routing 6 of 6, DRC 3 of 3 on the sign-off's 40 windows, LVS 7 of 7, and
+slack 36 of 36 with setup +16.6 ps and hold +4.6 ps. The other checks were
+not run again on it, since the ECO changed no cell or net that the first
+sign-off did not see.
 
 Passed: slack in both modes at every corner, hold, clocks (port skew, clock
 slew), electrical, IR, power, the bench at 1.000 ns, gatesim on the
@@ -116,5 +125,7 @@ this database. The layout picture is ``runs/r33/vrob_routed.png``.
 What was not run
 ----------------
 
-The sign-off of the ECO run again with 2191f9b was not part of this run. The
-views were written but not committed, since the trial is not a release.
+The full sign-off of the ECO run again with 2191f9b was not run, only the
+seven checks above, so no single sign-off run of this trial passes every
+check. The views were written but not committed, since the trial is not a
+release.

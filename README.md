@@ -62,7 +62,7 @@ has both releases, with before-and-after tables for 1.1.
 | signals on M1 to M7, M8 and M9 power only | no signal wire above M7 | sign-off routing, r24, d8d6cfd | the same | the same |
 | static IR drop within 3% at 1.25 times the power virus (2.4% at the virus); aim 1.6% | VDD 1.08%, VSS 1.17% at the virus (`+test=workload`) | sign-off ir, r24, d8d6cfd | VDD 1.28%, VSS 1.22% | VDD 1.15%, VSS 1.23% |
 | power: the block's own at least 10% below 16.44 mW (release 1.1 aim) | 13.02 mW (-20.5% against r22's 16.37); 25.88 mW with the macro estimates | sign-off power, r24, d8d6cfd | 16.37 mW; 29.24 mW | 15.27 mW own (+17% against 1.1 at 11% more clock rate); 28.15 mW |
-| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r24, d8d6cfd | the same | fail: 1,641 spacing markers and 6 missing shapes, from the ECO's extraction (fixed by 2191f9b, not yet signed off) |
+| DRC and LVS | 0 markers beyond those of stock blocks, LVS clean | sign-off, r24, d8d6cfd | the same | fail: 1,641 spacing markers and 6 missing shapes, from the ECO's extraction; with 2191f9b the ECO run again passed DRC and LVS (r33) |
 | no control output unknown after reset (Icarus) | none unknown | fourstate-sim, r24, d8d6cfd | the same | none unknown |
 | coverage of lines and branches at least 90% | 100% of lines, 99.6% of branches | sign-off coverage, r24, d8d6cfd | the same | 100%, 99.6% |
 
@@ -164,10 +164,11 @@ Open:
 - The routed trial r33 ended with **SIGNOFF FAIL**: the routing, DRC and
   LVS checks failed because the ECO's in-session extraction dropped the
   router's patch rectangles (93,468 down to 5). Commit 2191f9b extracts in a
-  session of its own and keeps them. The trial's ECO has been run again with
-  it, but the sign-off of that database is not recorded here. The rebuilt
-  and record checks compare with release 1.1's views and record, as a new
-  grade must until its release.
+  session of its own and keeps them. With it, the trial's ECO run again
+  passed routing, DRC, LVS, slack, parasitics, corners and electrical
+  (setup +16.6 ps), but the full sign-off was not run again on it. The
+  rebuilt and record checks compare with release 1.1's views and record, as
+  a new grade must until its release.
 - The block's own power is 17% above release 1.1's (15.27 against
   13.02 mW), of which 11% is the clock rate; the rest is mostly the lane's
   second row, which loads in every cycle of the virus (review row R2).
@@ -205,7 +206,7 @@ also needs the Debian package rumur, which it installs when missing.
                        # equivalence proofs with SymbiYosys (outside CI, about 17 minutes)
     make place         # synthesis, floorplan and placement (about 15 minutes)
     make finish        # on to the clock tree, routing and GDS (about 1.5 hours more)
-    make eco           # the routed ECO and its final database (about 20 minutes)
+    make eco           # the routed ECO and its final database (about 55 minutes at 6 threads)
     make views         # hand-off views from the final database
     make timing-report scan-shift-sim scan-capture-sim fourstate-sim reports
     make ir-placed     # IR estimate and map of the placed design, after make signoff
