@@ -74,12 +74,15 @@ module vrob_alloc (
     end
 
     // Take the older of the drain pointer and the head
+    // The head runs from WINDOW_DEPTH entries behind the drain pointer to
+    // 128 entries ahead of it, so a lead of 129 to 255 is the head behind,
+    // and a lead of exactly 128 is the head ahead.
     wire [7:0] head_lead;
     wire [7:0] free_pointer;
     wire [7:0] used;
 
     assign head_lead = head - drain;
-    assign free_pointer = head_lead[7] ? head : drain;
+    assign free_pointer = (head_lead[7] & (head_lead[6:0] != 7'd0)) ? head : drain;
     assign used = tail - free_pointer;
 
     // Offer only with an entry free after this transfer
