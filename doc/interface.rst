@@ -13,7 +13,8 @@ All ports are on ``core_clk`` except the ring control port, which is on
 serves the 0.9 GHz part at 1.111 ns, with the same port budgets in ps. Every
 input is sampled, and every output changes, at the rising edge of its clock. A
 transfer on a valid/ready link takes place in a cycle in which both valid and
-ready are high at the rising edge.
+ready are high at the rising edge. Until an offer is accepted, its sender may
+withdraw or change it.
 
 Parameters
 ----------
@@ -169,8 +170,9 @@ port                 dir  width  description
 ===================  ===  =====  ===============================================
 
 The requester always accepts a response. ``ring_req_ready`` is low from the
-cycle of an accepted request until the cycle after its response, so one
-request at a time is in flight. The response comes at most 8 ring cycles
+cycle of an accepted request until the cycle after its response, in which it
+is high again unless a reset holds it low, so one request at a time is in
+flight. The response comes at most 8 ring cycles
 after the request is accepted.
 
 Pin order
@@ -208,14 +210,15 @@ Dispatch
 
 An instruction is accepted when ``dispatch_valid`` and ``dispatch_ready`` are
 both high, and it takes the entry shown on ``dispatch_entry`` in that cycle.
-``dispatch_ready`` is low while either reset is being applied to the core
-logic, while the ``HOLD`` bit of ``CONTROL`` is set, while a precise fault is
-reported, for at most 8 cycles after ``scalar_flush``, and while no entry is
-free. An entry is free again once its instruction has retired and all its old
-tags have been released, or once the instruction has been discarded by a
-flush. Entries are given in order, so only the entry at the tail matters, and
-``dispatch_ready`` rises at most 9 cycles after that entry is free. While entries are free and nothing else holds it, the VROB accepts one
-instruction in every cycle.
+``dispatch_ready`` is low while the core reset is applied, while the ``HOLD``
+bit of ``CONTROL`` is set, while a precise fault is reported, for at most 8
+cycles after ``scalar_flush``, and while no entry is free. A ring reset alone
+does not hold it. An entry is free again once it and every older entry have
+retired and returned all their old tags, or once its instruction has been
+discarded by a flush. Entries are given in order, so only the entry at the
+tail matters, and ``dispatch_ready`` rises at most 9 cycles after that entry
+is free. While entries are free and nothing else holds it, the VROB accepts
+one instruction in every cycle.
 
 Lane reports
 ~~~~~~~~~~~~
@@ -246,7 +249,9 @@ have been reported and none faulted; an entry with no groups can never fault.
 
 At most eight groups commit in a cycle, over the head and the entry after it.
 An entry retires in the cycle in which its last group commits, or, with no
-groups, in the cycle in which it could commit a group. Retirement is shown on
+groups, in the cycle in which it could commit a group. An entry with no groups
+needs no group slot, so it retires beside a retiring head even when the head
+commits eight groups. Retirement is shown on
 the commit port two slots wide: a 64-group instruction retires eight cycles
 after the previous one at the earliest, and instructions of up to four groups
 retire two per cycle.
@@ -293,7 +298,8 @@ A fence retires only as the head, and only while the count is zero. An
 ordered store with no groups waits in the same way. An ordered
 store commits its group 0 only as the head and only while the count is zero;
 if it faults in group 0 with a ``vstart`` above 0, its precise fault is
-reported only while the count is zero. No group of a younger entry commits
+reported only while the count is zero. A fence's own precise fault is
+reported whatever the count. No group of a younger entry commits
 while an older fence or ordered store waits.
 
 The count never exceeds 63. A store's group 0 does not commit, and the precise
@@ -329,7 +335,7 @@ number  name            type  contents
 ======  ==============  ====  ===================================================
 0       ``ID``          RO    ``0x56524F42``
 1       ``CONTROL``     RW    bit 0 ``HOLD``: hold ``dispatch_ready`` low; other bits read 0
-2       ``STATUS``      RO    [7:0] entries in use (not free), [13:8] store count, [16] fault reported
+2       ``STATUS``      RO    [7:0] entries in use, from the oldest entry that is not free to the tail. Entries leave the count in order, at most two a cycle, apart from those discarded by a flush. [13:8] store count, [16] fault reported
 3       ``RETIRED``     RW    instructions retired
 4       ``GROUPS``      RW    groups committed
 5       ``RELEASED``    RW    old tags released
@@ -340,7 +346,9 @@ A read or write of any other number, and a write to an RO register, returns an
 error response and changes nothing. ``CONTROL`` resets to 0, the counters and
 ``FAULT`` to 0. A write takes effect before its response is sent, and a read
 returns a value sampled after the request was accepted and before the
-response.
+response. A read is taken at one core clock edge between the acceptance and
+the response, and it can miss the events of the two core cycles before that
+edge.
 
 Resets
 ------

@@ -197,9 +197,12 @@ both          10 ns     shift    every scan chain, at 100 MHz
 ============  ========  =======  ===================================================
 
 Clock gates (``ICGx1``, test enable on ``scan_en``) gate the window rows, the
-per-entry status and idle pipeline stages. The macro clock pins are taken off
-the tree before clock tree synthesis and hung on the register tree afterwards,
-so that macros and flops are balanced.
+per-entry status and idle pipeline stages. Each macro clock pin (``rclk`` and
+``wclk``) has a clock buffer of its own beside the macro, fed from the net one
+level above the nearest leaf buffer of the flops (``VROB_MACRO_CLOCK_LEVELS``,
+default 1). The macros are therefore clocked early on purpose, by about 15 ps
+at SS in release 1.1 (*VROB integration*, Clocks and latency), which covers
+most of the hold that every macro input needs.
 
 Each reset pin feeds a two-flop chain in its own domain, and the chain's output
 is used as a synchronous reset. Scan flops in ASAP7 have no asynchronous reset,
@@ -255,8 +258,10 @@ the 10000 ps shift clock in the same way. The macro Liberty views
 from ``rclk`` to ``rdata_out`` at every slew and load, at the typical corner
 only. With the 10% macro derate this is 218 x 1.10 = 239.8 ps, taken as
 240 ps, which leaves 970 - 240 = 730 ps from the read clock to a register. The
-figures do not include the capture flop's setup time or the 5% OCV, which
-static timing adds.
+730 ps assume no skew between the macro and register clocks; the macros'
+early clock (Clocks, resets and test) adds about 15 ps to a read path and
+takes as much from a path into a macro. The figures do not include the capture
+flop's setup time or the 5% OCV, which static timing adds.
 
 ==========================  ==========  ===========================================
 path                        budget      inside the block
