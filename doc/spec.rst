@@ -388,7 +388,9 @@ and what each model leaves out). Writing the models fixed the rules below,
 which the RTL follows:
 
 - An entry is free when both the head and the release pointer have passed it,
-  so the allocator counts entries in use from the older of the two. Counting
+  so the allocator counts entries in use from the older of the two. The head
+  runs from ``WINDOW_DEPTH`` entries behind the release pointer to 128 entries
+  ahead of it, and the allocator orders the two over that whole range. Counting
   from the release pointer alone gave a live entry out again when the head
   owed no tag (first counterexample).
 - The precise merge never presents a fault record read at the edge at which

@@ -178,9 +178,12 @@ Registers
 ``ID`` and ``CONTROL`` are compared exactly. The counters are compared
 against the retirements, groups and releases seen at the ports, allowing
 for the events that fall between the accepted request and its response,
-plus 3 core cycles either side. ``STATUS`` must lie within the range that
-the ports allow over the same window, and ``FAULT`` must equal a precise
-fault reported in it. A write takes effect no later than its response:
+plus 3 core cycles either side. ``STATUS[7:0]`` must lie between the fewest
+entries that the model holds in use over the same window, less two, and the
+most; the unit counts an entry out a cycle before its retirement shows at the
+ports, and at most two entries retire a cycle. The rest of ``STATUS`` must
+lie within the range that the ports allow over the window, and ``FAULT`` must
+equal a precise fault reported in it. A write takes effect no later than its response:
 after a ``HOLD`` write has been answered, ``dispatch_ready`` must follow it.
 
 Runs
@@ -238,7 +241,9 @@ plusargs                 what the run does
                          report a cycle behind a 64-group head (all eight bounds are required to be
                          measured), reports arriving while entries are read into the window, a
                          report to an entry beyond the window, and a dispatch in each of 16 cycles
-                         around the report that makes three entries releasable at once.
+                         around the report that makes three entries releasable at once. Then the
+                         lap phase (Head one lap ahead of the release pointer), which
+                         ``+test=lap`` runs alone.
 ``+test=reset_core``     Core reset alone in mid-traffic (four at 30 ns, one at 61 ns), while a
                          precise fault is reported, in each of 14 cycles after a faulting report
                          (``FAULT`` must then read 0), and in every core cycle of a ring transfer.
@@ -457,6 +462,52 @@ lanes meets the rotating lane priority at the same phase in every round. The
 lane pair phase sweeps all eight phases for every ordered pair of lanes. The
 sign-off's ``--seed 3`` draw now catches the mutant with ``+test=fault`` and
 the same error as the hand-made copy.
+
+Head one lap ahead of the release pointer
+-----------------------------------------
+
+The lap phase at the end of ``+test=window`` fills the unit through the
+release pointer, so that the head can stand exactly 128 entries ahead of it
+while the entry at the tail still owes old tags. The entry is then not free,
+``dispatch_ready`` must stay low, and ``STATUS[7:0]`` must read 128. Every
+instruction is an ALU instruction whose eight old tags all carry the value
+2 x entry + (use of the entry mod 2), so that a tag lost or returned twice
+shows as a value that no entry is owed. All its traffic is scripted and
+nothing is flushed, so the n-th instruction goes to entry n mod 128.
+
+#. 400 instructions with one group and eight old tags, one offered in every
+   cycle and each reported in the cycle after its acceptance. Tag 0 goes out
+   through the reserved slot and the other seven through the release pointer
+   at two a cycle, so the pointer falls behind and the tail waits on the
+   entry that it serves.
+#. 108 bursts: 2 to 10 instructions whose reports are held, each followed by
+   24 with unheld reports. The held reports, each on its own lane, go 0 to 3
+   cycles after the last, the second last or the third last held instruction
+   is accepted, and any held instruction accepted later is reported in the
+   cycle after its acceptance. As the burst retires, its tag 0s take both
+   release slots, the pointer stands still, and the head catches up with the
+   tail. The run fails unless the model sees every entry in use and none in
+   flight in at least one cycle of the bursts.
+#. 1,500 instructions with 0 or 1 group and 7 or 8 old tags, one offered in
+   every cycle.
+
+On the RTL of the current checkout the bursts reach that state in 21 cycles
+and ``+test=window`` passes; the mixed traffic of step 3 reaches it in none,
+so in this draw it adds traffic of that kind and no case of the state. With
+the allocator's older pointer taken by the sign of ``head - drain`` alone, as
+in releases 1.0 and 1.1, ``+test=window`` fails in the bursts with
+``dispatch_ready high while entry 79 is still in use (retired, 1 of 8 tags
+owed ...)`` and then ``release slot 0 returns tag 9f, which no entry is
+owed``, while the other 11 runs pass. The sign-off plants that line as a
+fault (``tests/faults/alloc_head_lead_128.patch``) and requires the bench to
+fail on it. The lower bound of ``STATUS[7:0]`` was the number of entries in
+flight before this phase was added; with ``occupancy`` set to half the
+entries in use, ``+test=lap`` now fails with ``STATUS entries in use 62,
+expected 116 to 128``; under the old bound (one entry or none in flight)
+that reading would have passed.
+
+Not driven: the same state reached after a flush while the unit is full
+through the release pointer, and window depths other than 4.
 
 Running one run
 ---------------

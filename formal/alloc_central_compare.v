@@ -1,4 +1,5 @@
 // Allocator with the coalescer's compare, from 6e43828, the reference of the lowest group proof
+// The older pointer is taken as in the RTL since 7e0a05e, so that the two differ only in the compare.
 
 module vrob_alloc (
     input  wire          clk,
@@ -80,7 +81,7 @@ module vrob_alloc (
     wire [7:0] used;
 
     assign head_lead = head - drain;
-    assign free_pointer = head_lead[7] ? head : drain;
+    assign free_pointer = (head_lead[7] & (head_lead[6:0] != 7'd0)) ? head : drain;
     assign used = tail - free_pointer;
 
     // Offer only with an entry free after this transfer

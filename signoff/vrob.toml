@@ -92,6 +92,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after synthesis; the RTL ties scan_out low"
 
+# The allocator's older pointer with the head exactly 128 entries ahead of the release pointer, as in releases
+# 1.0 and 1.1: the lap phase of +test=window fails on it
+[[fault]]
+patch = "tests/faults/alloc_head_lead_128.patch"
+fails = "bench"
+
 # Hand-off views, written by make views from the final database; the netlist, GDS and SPEF are built but not committed
 [[rebuilt]]
 committed = "views/vrob.lef"

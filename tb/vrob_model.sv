@@ -1238,8 +1238,8 @@ module vrob_model #(
     for (longint n = low_n; n <= high_n; n++) begin
       longint i;
       i = hist_index(n);
-      if (h_inflight[i] < in_use_low)
-        in_use_low = h_inflight[i];
+      if (h_used[i] < in_use_low)
+        in_use_low = h_used[i];
       if (h_used[i] > in_use_high)
         in_use_high = h_used[i];
       if (h_store_low[i] < store_low)
@@ -1248,6 +1248,9 @@ module vrob_model #(
         store_high = h_store_high[i];
       fault_seen[h_fault[i]] = 1;
     end
+    // The unit counts an entry out when its head moves past it, a cycle before
+    // the retirement shows at the ports, and at most two entries retire a cycle
+    in_use_low = in_use_low > 2 ? in_use_low - 2 : 0;
     if (int'(value[7:0]) < in_use_low || int'(value[7:0]) > in_use_high)
       fail($sformatf("STATUS entries in use %0d, expected %0d to %0d", value[7:0], in_use_low, in_use_high));
     if (longint'(value[13:8]) < store_low || longint'(value[13:8]) > store_high)

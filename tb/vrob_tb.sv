@@ -485,6 +485,14 @@ module vrob_tb;
     $finish;
   end
 
+  // Cycles in which every entry is in use and none is in flight: the head is
+  // then one lap ahead of the oldest entry that still owes old tags
+  longint lap_ahead_cycles = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1 && u_model.used_count == 128 && u_model.inflight_count == 0)
+      lap_ahead_cycles++;
+
   // Instruction builders
   function automatic instr_t make_instr(int groups, int tag_count, int klass);
     instr_t instr;
@@ -2629,6 +2637,117 @@ module vrob_tb;
       ring_read(6'(addr), value);
   endtask
 
+  // Every entry in use through the release pointer
+  // Each instruction returns eight old tags. The reserved slot returns tag 0
+  // and the release pointer the other seven at two a cycle, so the pointer
+  // falls behind and the tail waits on the entry that the pointer serves.
+  // Each tag value names its entry and that entry's use (lap), so a tag that
+  // is lost or returned twice shows as a wrong or missing value. All traffic
+  // of the test is scripted and nothing is flushed, so the n-th instruction
+  // goes to entry n mod 128 and is offered with ticket n + 1 after the start.
+  int     lap_pushed = 0;
+  int     lap_base = 0;
+  longint lap_ticket_base = 0;
+
+  function automatic instr_t lap_instr(int groups, int tag_count);
+    instr_t instr;
+    int n;
+    logic [7:0] value;
+    n = lap_base + lap_pushed;
+    value = 8'(2 * (n % 128) + (n / 128) % 2);
+    instr = make_instr(groups, tag_count, CLASS_ALU);
+    instr.own_tags = 1'b1;
+    instr.tags = {8{value}};
+    instr.policy = 3'(POLICY_RANDOM);
+    instr.delay = 8'd0;
+    lap_pushed++;
+    return instr;
+  endfunction
+
+  // Report group 0 of each held instruction once it has been accepted, each on
+  // its own lane, in the cycle after this one
+  task automatic report_accepted(ref longint held [$]);
+    while (held.size() > 0 && accepted_ticket >= held[0]) begin
+      add_report(int'(held[0] % 8), ticket_slot[held[0]], ticket_seq[held[0]], 0, 1'b0, 12'd0, 8'd0,
+                 next_sample());
+      void'(held.pop_front());
+    end
+  endtask
+
+  task automatic test_lap();
+    int waited;
+    longint ahead_start;
+    longint held [$];
+    gen_on = 0;
+    ack_mode = ACK_ASAP;
+    lane_gap = 0;
+    ring_background = 1;
+    if (u_model.used_count != 0 || u_model.inflight_count != 0 || offer_valid || script.size() != 0)
+      u_model.fail("lap: the unit is not empty at the start");
+    lap_base = u_model.tail;
+    lap_pushed = 0;
+    lap_ticket_base = ticket_count;
+
+    $display("lap: one group and eight old tags in every cycle until the tail waits on the release pointer");
+    for (int k = 0; k < 400; k++)
+      script.push_back(lap_instr(1, 8));
+    dispatch_all();
+
+    // Hold back the reports of a few instructions, then report them together:
+    // as they retire, their tag 0s take both release slots, the pointer stands
+    // still, and the head catches up with the tail one lap ahead of the
+    // pointer. The held reports go 0 to 3 cycles after the last, the second
+    // last or the third last held instruction is accepted, and the later ones
+    // in the cycle after their acceptance.
+    $display("lap: bursts of 2 to 10 held reports, let go 0 to 3 cycles after the last, second or third last");
+    ahead_start = lap_ahead_cycles;
+    for (int burst = 2; burst <= 10; burst++) begin
+      for (int early = 0; early <= 2; early++) begin
+        for (int delay = 0; delay <= 3; delay++) begin
+          held.delete();
+          for (int k = 0; k < burst; k++) begin
+            instr_t instr;
+            held.push_back(lap_ticket_base + longint'(lap_pushed) + 1);
+            instr = lap_instr(1, 8);
+            instr.policy = 3'(POLICY_MANUAL);
+            script.push_back(instr);
+          end
+          for (int k = 0; k < 24; k++)
+            script.push_back(lap_instr(1, 8));
+          waited = 0;
+          while (accepted_ticket < held[burst - 1 - early] && waited < 2000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          wait_cycles(delay);
+          while (held.size() > 0 && waited < 2000) begin
+            report_accepted(held);
+            @(posedge core_clk);
+            waited++;
+          end
+          if (held.size() > 0)
+            u_model.fail($sformatf("lap: %0d of %0d held instructions not accepted within 2000 cycles", held.size(),
+                                   burst));
+          dispatch_all();
+        end
+      end
+    end
+    $display("lap: %0d cycles with every entry in use and none in flight in the bursts",
+             lap_ahead_cycles - ahead_start);
+    if (lap_ahead_cycles == ahead_start)
+      u_model.fail("lap: the bursts never brought the head one lap ahead of the release pointer");
+
+    // Full-rate traffic of instructions with 0 or 1 group and 7 or 8 tags
+    $display("lap: 0 or 1 group and 7 or 8 old tags in every cycle");
+    ahead_start = lap_ahead_cycles;
+    for (int k = 0; k < 1500; k++)
+      script.push_back(lap_instr(pick(0, 1), pick(7, 8)));
+    dispatch_all();
+    $display("lap: %0d cycles with every entry in use and none in flight in the mixed traffic",
+             lap_ahead_cycles - ahead_start);
+    ring_background = 0;
+  endtask
+
   // Run one test
   initial begin : main
     longint seed;
@@ -2652,8 +2771,9 @@ module vrob_tb;
     case (test)
       "random": watchdog_ns = 60000;
       "long", "ring": watchdog_ns = 40000;
-      "window": watchdog_ns = 50000;
+      "window": watchdog_ns = 80000;
       "fault": watchdog_ns = 60000;
+      "lap": watchdog_ns = 60000;
       default: watchdog_ns = 30000;
     endcase
 
@@ -2666,10 +2786,14 @@ module vrob_tb;
       "fault": test_fault();
       "fence": test_fence();
       "ring": test_ring();
-      "window": test_window();
+      "window": begin
+        test_window();
+        test_lap();
+      end
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "lap": test_lap();
       default: u_model.fail($sformatf("unknown test %s", test));
     endcase
 
