@@ -465,6 +465,35 @@ Two timing points were named for the next placed trial: the record's write
 enable keeps the 128-entry read and compare into the macro's ``wen_in``, and
 the commit point's next value now loads 35 flops in place of seven.
 
+Found after release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The allocator took the older of the head and the release pointer by
+       the sign bit of ``head - drain``. The head runs from ``WINDOW_DEPTH``
+       entries behind the release pointer to 128 entries ahead of it, and at
+       exactly 128 ahead the head was taken for the older, so entries in use
+       read ``tail - head`` (0 once all had retired). ``STATUS[7:0]`` read 0
+       and the entry that the release pointer still served was given out
+       again, losing its remaining old tags and returning the new ones twice.
+       Releases 1.0 and 1.1 carry it.
+     - high
+     - A lead of exactly 128 is the head ahead (7e0a05e). The release unit's
+       ``drain - head`` lies in -128 to ``WINDOW_DEPTH`` and its sign bit
+       orders that range; the refill and window offsets are 7-bit distances
+       within the 128 entries in flight.
+     - ``window`` (lap phase); the sign-off's fault
+       ``tests/faults/alloc_head_lead_128.patch``
+
 Equivalence proofs
 ------------------
 
@@ -502,7 +531,7 @@ removed from the lowest-group load.
    * - ``make prove-lowest-per-entry``
      - the ``lowest`` flops of every entry and every output of the allocator
        equal to the coalescer's central compare
-     - allocator of 6e43828
+     - allocator of 6e43828, with the older pointer taken as in 7e0a05e
      - 15 min
 
 The references are kept under ``formal/`` as copies of the earlier RTL. They

@@ -290,7 +290,10 @@ its window slot was loaded, which is at least two edges after its old tags
 were written, so the read never returns the previous occupant's tags.
 
 An entry is free again once both the drain pointer and the head have passed
-it. The allocator takes the older of the two as the free pointer.
+it. The allocator takes the older of the two as the free pointer. The head
+runs from ``WINDOW_DEPTH`` entries behind the drain pointer to 128 entries
+ahead of it, so ``head - drain`` of 129 to 255 is the head behind and 0 to
+128 the head ahead.
 
 Precise merge
 -------------

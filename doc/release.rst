@@ -16,6 +16,26 @@ release  commit       run    change
 1.0      94a77e3      r22    first hand-off
 =======  ===========  =====  ================================================
 
+Known fault in releases 1.0 and 1.1
+-----------------------------------
+
+Both releases can give out an entry whose old tags are still being returned.
+It happens when the unit is full through the release pointer (the tail waits
+on the entry that the release pointer serves) and every instruction in
+flight retires while that entry still owes old tags, so that the head stands
+exactly 128 entries ahead of the release pointer. The allocator then counts 0
+entries in use: ``STATUS[7:0]`` reads 0, ``dispatch_ready`` rises within a
+cycle, and the next dispatch takes that entry. Its remaining old tags are
+never returned, and the new instruction's tags are returned in their place
+and again when the release pointer comes round. Rename then frees some
+physical registers twice and never gets others back. The bench's lap phase
+shows it with full-rate dispatch of one-group instructions with eight old
+tags, a few of whose lane reports are held back and then delivered together.
+By the same count it can follow a flush while the unit is full through the
+release pointer, which the bench does not drive. Main mends it from commit 7e0a05e
+(*VROB design review*, Found after release 1.1, A1); no release carries the
+mend yet.
+
 Release 2.0, in progress
 ------------------------
 

@@ -24,6 +24,20 @@ On main, the specification, `design.json`, the constraints and the flow give
 is not closed yet. The figures in the table below are those of the releases,
 at 1.111 ns. The work on the grade is recorded in `runs/` from run r25 on.
 
+**Known fault in releases 1.0 and 1.1.** Both can give out an entry whose old
+tags are still being returned. When the unit is full through the release
+pointer and every instruction in flight retires while the entry at the
+release pointer still owes old tags (the head exactly 128 entries ahead of
+the release pointer), the allocator counts 0 entries in use: `STATUS[7:0]`
+reads 0, `dispatch_ready` rises, and the next dispatch takes that entry, so
+its remaining old tags are never returned and the new instruction's tags are
+returned twice. It needs full-rate dispatch of instructions with many old
+tags and few groups (the bench's lap phase holds back a few lane reports and
+delivers them together), or, by the same count, a flush while the unit is
+full through the release pointer. Main mends it from commit 7e0a05e; no
+release carries the mend yet (`doc/release.rst`, Known fault in releases 1.0
+and 1.1).
+
 **Release 1.1** is commit d8d6cfd, built and signed off by run r24 from a
 clean clone at 6 threads: an uninterrupted `make signoff
 SIGNOFF_ARGS=--record` (3 hours 21 minutes) ended with **SIGNOFF PASS** (29 checks
