@@ -434,11 +434,16 @@ default        29 of 30        18 of 20        the three of release 1.1 above, n
 ``--seed 2``   28 of 30        20 of 20        clock inverted at the write clock of ``payload_low``
                                                (``rtl/vrob_sram_128x64.v``, line 14), reset value of
                                                entry 4's fresh flag inverted (``rtl/vrob_alloc.v``,
-                                               line 253)
+                                               line 256)
 ``--seed 3``   28 of 30        20 of 20        clock inverted at the read clock of ``payload_low``,
                                                ``ring_reset_sync.first`` stuck at 0
                                                (``rtl/vrob_sync.v``, line 16)
 =============  ==============  ==============  ==========================================================
+
+The three draws were run again on the bench with the lap phase and the RTL
+with the allocator's older pointer mended (commit 9363265): the same fractions
+and survivors, with the fresh flag's line moved to 256. No draw took a mutant
+in the changed line.
 
 The two former survivors were caught by ``+test=fence`` in their draws. The
 per-entry compare was drawn five times (entries 11, 71, 103 and 124 twice)
