@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 # The flow repeats exactly at a fixed thread count, and the committed views were built at this one
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 
 .PHONY: all test bench early signoff reports macro-libs check-bumps ir-map clean
 

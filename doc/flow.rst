@@ -566,7 +566,7 @@ most of it in detailed route, which checks the whole design again and needed
 Running the flow
 ----------------
 
-Run the targets from the project's root. They use ``NUM_CORES`` threads (6 by
+Run the targets from the project's root. They use ``NUM_CORES`` threads (8 by
 default in ``make signoff``, the count at which the committed views were
 built, since the flow repeats exactly only at a fixed count) and write under
 ``build/flow``.
@@ -586,7 +586,7 @@ target                     what it does                                         
 ``make cts``               clock tree and the repair after it                          5 min
 ``make route``             global route, detailed route and filler cells               27 to 35 min
 ``make finish``            final report, SPEF and GDS (``make gds`` is the same)       4 min
-``make eco``               the routed ECO, then its final report and GDS               55 min
+``make eco``               the routed ECO, then its final report and GDS               23 to 55 min
 ``make check-clock-tree``  skew, insertion and slew of the clock trees, both modes     3 min
 ``make flow-route-image``  the layout picture ``runs/vrob_routed.png``                 under 1 min
 ``make flow-step``         one ORFS step, named by ``STEP``                            \-

@@ -5,7 +5,7 @@
 # VROB functional mode
 
 # Clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -34,7 +34,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 
 
 # Core clock ports
-set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[118].groups[4]$_DFF_P_/CLK}]]
+set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]]
 
 # Dispatch from rename
 set_input_delay {*}$outside -max 500 [get_ports {dispatch_valid dispatch_pc* dispatch_vl* dispatch_vtype* dispatch_groups* dispatch_dest* dispatch_class* dispatch_tag_count* dispatch_old_tags*}]
@@ -69,7 +69,7 @@ set_output_delay {*}$outside -max 610 [get_ports {scan_out[0] scan_out[1] scan_o
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # Ring clock ports
-set outside [list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[20]$_SDFF_PP0_/CLK}]]
+set outside [list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]]
 set_input_delay {*}$outside -max 2000 [get_ports {ring_req_valid ring_req_write ring_req_addr* ring_req_wdata*}]
 set_input_delay {*}$outside -min 0 [get_ports {ring_req_valid ring_req_write ring_req_addr* ring_req_wdata*}]
 set_output_delay {*}$outside -max 2000 [get_ports {ring_req_ready ring_rsp_*}]
@@ -82,31 +82,31 @@ set_output_delay {*}$outside -max 610 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # Reset pins
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[118].groups[4]$_DFF_P_/CLK}]] -max 610 [get_ports core_rst_n]
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[118].groups[4]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
-set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[20]$_SDFF_PP0_/CLK}]] -max 610 [get_ports ring_rst_n]
-set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[20]$_SDFF_PP0_/CLK}]] -min 0 [get_ports ring_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]] -max 610 [get_ports core_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]] -max 610 [get_ports ring_rst_n]
+set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]] -min 0 [get_ports ring_rst_n]
 # Bound each reset pin to one core period, without clock latency, and drop its hold check: the pin is asynchronous and enters only its own reset synchronizer.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core crossing
 # Bound the request and ring-reset levels into their core synchronizers to one core period, without clock latency, and drop the hold checks: the levels are asynchronous to core_clk.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {ring/regs/request_sync/first*/D ring/regs/ring_reset_sync/first*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {ring/regs/request_sync/first*/D ring/regs/ring_reset_sync/first*/D}]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {ring/regs/request_sync/first*/D ring/regs/ring_reset_sync/first*/D}]
 # Bound the held request fields to one core period and drop their hold checks: they stay stable from before the request level rises until the acknowledge returns, and the core half reads them only under the synchronized request.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {ring/port/request_write* ring/port/request_addr* ring/port/request_wdata*}] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {ring/port/request_write* ring/port/request_addr* ring/port/request_wdata*}] -to [get_clocks core_clk]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_cells {ring/port/request_write* ring/port/request_addr* ring/port/request_wdata*}] -to [get_clocks core_clk]
 
 # Core to ring crossing
 # Bound the acknowledge and core-reset levels into their ring synchronizers to one core period, without clock latency, and drop the hold checks: the levels are asynchronous to ring_clk.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {ring/port/acknowledge_sync/first*/D ring/port/core_reset_sync/first*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {ring/port/acknowledge_sync/first*/D ring/port/core_reset_sync/first*/D}]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {ring/port/acknowledge_sync/first*/D ring/port/core_reset_sync/first*/D}]
 # Bound the held response fields to one core period and drop their hold checks: they stay stable from before the acknowledge rises until the next request, and the ring half reads them only under the synchronized acknowledge.
-set_max_delay 1111 -ignore_clock_latency -from [get_cells {ring/regs/response_error* ring/regs/response_rdata*}] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {ring/regs/response_error* ring/regs/response_rdata*}] -to [get_clocks ring_clk]
 # Drop the hold check of the same paths, which are asynchronous to the capturing clock.
 set_false_path -hold -from [get_cells {ring/regs/response_error* ring/regs/response_rdata*}] -to [get_clocks ring_clk]
