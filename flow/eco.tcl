@@ -24,9 +24,13 @@ source $::env(VROB_FLOW)/macro_hold.tcl
 # The setup margin holds after the reroute only if the repair sees the wires that the router will build. A net
 # that the repair creates or splits has no parasitics here and is timed with no wire at all, so in run r27 a
 # margin of 15 ps read +15.1 ps before the reroute and -29.3 ps after it. Setup is therefore repaired by sizing
-# and Vt swaps only, which keep every net and its extracted RC. The second round runs only when the extracted
-# slack after the first reroute is under zero.
+# and Vt swaps only, which keep every net and its extracted RC. Slew and capacitance are repaired with buffers,
+# whose new nets have no wire either: in run r34 a BUFx24 that the first repair put on a net of 94 loads in the
+# release unit drove them at up to 325 ps of slew at the fast corner once routed and extracted, over the
+# Liberty's 320 ps. The second round runs when the extracted slack after the first reroute is under zero or a
+# slew or capacitance limit is broken, and it repairs the limits again on the extracted wires.
 set setup_margin $::env(VROB_ECO_SETUP_MARGIN)
+set repair_limits 1
 for {set round 1} {$round <= 2} {incr round} {
     set existing {}
     foreach inst [$block getInsts] {
@@ -34,14 +38,14 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     global_route -start_incremental
 
-    # Repair slew, capacitance and hold in the first round
+    # Repair slew, capacitance and hold in the first round, and the limits again in the second if they broke
     # In the first clean build a BUFx10 in the refill queue drove 98 loads at 342 ps of slew at the fast corner,
     # over the Liberty's 320 ps, where the global-route estimate had kept it under. The parasitics are final
     # here, so 4 ps of hold covers the difference from the sign-off's extraction. The macro inputs keep their
     # extra 15 ps, since on r14 rerouting beside them moved their slack by up to 6 ps.
-    if {$round == 1} {
+    if {$repair_limits} {
         repair_design -slew_margin 5 -cap_margin 5 -verbose
-        lappend report {*}[vrob_slack_lines "design repaired"]
+        lappend report {*}[vrob_slack_lines "design repaired $round"]
         vrob_macro_hold_margin 1
         repair_timing -hold -hold_margin 4 -verbose
         vrob_macro_hold_margin 0
@@ -162,9 +166,14 @@ for {set round 1} {$round <= 2} {incr round} {
     set lines [vrob_slack_lines "rerouted $round"]
     lappend report {*}$lines
     set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-    if {$wns >= 0} break
+    set slew_violations [sta::max_slew_violation_count]
+    set cap_violations [sta::max_capacitance_violation_count]
+    lappend report "rerouted $round: $slew_violations slew and $cap_violations capacitance violations"
+    set repair_limits [expr {$slew_violations + $cap_violations > 0}]
+    if {$wns >= 0 && !$repair_limits} break
     if {$round < 2} {
-        puts [format "Setup WNS %.1f ps at slow after the reroute, so the repair runs again" $wns]
+        puts [format "Setup WNS %.1f ps at slow, %d slew and %d capacitance violations after the reroute, so the repair runs again" \
+            $wns $slew_violations $cap_violations]
     }
 }
 if {$wns < $setup_margin} {
@@ -182,6 +191,7 @@ vrob_macro_hold_margin 1
 lappend report {*}[vrob_recover_power 30 10 0]
 vrob_macro_hold_margin 0
 lappend report {*}[vrob_slack_lines "power recovered"]
+lappend report "power recovered: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
