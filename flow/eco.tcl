@@ -28,9 +28,14 @@ source $::env(VROB_FLOW)/macro_hold.tcl
 # whose new nets have no wire either: in run r34 a BUFx24 that the first repair put on a net of 94 loads in the
 # release unit drove them at up to 325 ps of slew at the fast corner once routed and extracted, over the
 # Liberty's 320 ps. The second round runs when the extracted slack after the first reroute is under zero or a
-# slew or capacitance limit is broken, and it repairs the limits again on the extracted wires.
+# slew or capacitance limit is broken. repair_design judges a net's slew with no wire here (it has no estimated
+# parasitics), so on the extracted r34 database it found that net and changed nothing. The second round
+# therefore first moves the farther half of the loads of each net over its slew limit onto a new buffer
+# (flow/eco_limits.tcl), then repairs the limits, hold and setup as the first does.
+source $::env(VROB_FLOW)/eco_limits.tcl
 set setup_margin $::env(VROB_ECO_SETUP_MARGIN)
 set repair_limits 1
+set slew_nets {}
 for {set round 1} {$round <= 2} {incr round} {
     set existing {}
     foreach inst [$block getInsts] {
@@ -44,6 +49,10 @@ for {set round 1} {$round <= 2} {incr round} {
     # here, so 4 ps of hold covers the difference from the sign-off's extraction. The macro inputs keep their
     # extra 15 ps, since on r14 rerouting beside them moved their slack by up to 6 ps.
     if {$repair_limits} {
+        set index 0
+        foreach net $slew_nets {
+            lappend report [vrob_split_slew_net $net [incr index]]
+        }
         repair_design -slew_margin 5 -cap_margin 5 -verbose
         lappend report {*}[vrob_slack_lines "design repaired $round"]
         vrob_macro_hold_margin 1
@@ -168,7 +177,8 @@ for {set round 1} {$round <= 2} {incr round} {
     set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
     set slew_violations [sta::max_slew_violation_count]
     set cap_violations [sta::max_capacitance_violation_count]
-    lappend report "rerouted $round: $slew_violations slew and $cap_violations capacitance violations"
+    set slew_nets [vrob_slew_violating_nets]
+    lappend report "rerouted $round: $slew_violations slew violations on [llength $slew_nets] nets, $cap_violations capacitance violations"
     set repair_limits [expr {$slew_violations + $cap_violations > 0}]
     if {$wns >= 0 && !$repair_limits} break
     if {$round < 2} {
