@@ -528,11 +528,15 @@ into the ``eco`` variant (``build/flow/results/asap7/vrob/eco``) and runs
    SPEF at each corner and reports setup and hold as ``rerouted``, with the
    counts of slew and capacitance violations. When setup at SS is negative
    there, or a slew or capacitance limit is broken, it repeats the repair and
-   the reroute once, with the slew, capacitance and hold repair again on the
-   extracted wires, and it reports a slack under the margin. The buffers of
+   the reroute once, and it reports a slack under the margin. The buffers of
    the slew repair drive new nets that are timed with no wire: in run r34 a
    BUFx24 put on a net of 94 loads in the release unit gave them up to
-   325 ps at the fast corner once routed, over the Liberty's 320 ps.
+   325 ps at the fast corner once routed, over the Liberty's 320 ps. Since
+   ``repair_design`` judges a net with no wire in this session, it found that
+   net on the extracted wires and changed nothing. The second round therefore
+   first moves the farther half of the loads of each net over its slew limit
+   onto a new buffer at their centre (``flow/eco_limits.tcl``), then runs the
+   slew, capacitance, hold and setup repairs of the first round.
 #. It swaps each logic cell with at least 60 ps of setup slack from SLVT to
    its LVT twin (``flow/eco_power.tcl``), and keeps a swap only when every pin
    it moves keeps 30 ps of setup, 10 ps of hold (the macro inputs their extra
