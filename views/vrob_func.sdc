@@ -34,7 +34,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 
 
 # Core clock ports
-set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]]
+set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[4]$_DFF_P_/CLK}]]
 
 # Dispatch from rename
 set_input_delay {*}$outside -max 500 [get_ports {dispatch_valid dispatch_pc* dispatch_vl* dispatch_vtype* dispatch_groups* dispatch_dest* dispatch_class* dispatch_tag_count* dispatch_old_tags*}]
@@ -82,8 +82,8 @@ set_output_delay {*}$outside -max 610 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7]}]
 
 # Reset pins
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]] -max 610 [get_ports core_rst_n]
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[4]$_DFF_P_/CLK}]] -max 610 [get_ports core_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[4]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
 set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]] -max 610 [get_ports ring_rst_n]
 set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]] -min 0 [get_ports ring_rst_n]
 # Bound each reset pin to one core period, without clock latency, and drop its hold check: the pin is asynchronous and enters only its own reset synchronizer.

@@ -27,7 +27,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */f
 
 
 # Tester budget on the core clock
-set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]]
+set outside [list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[4]$_DFF_P_/CLK}]]
 set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] dispatch_valid dispatch_pc* dispatch_vl* dispatch_vtype* dispatch_groups* dispatch_dest* dispatch_class* dispatch_tag_count* dispatch_old_tags*
                             lane_valid* lane_entry* lane_group* lane_fault* lane_element* lane_cause* store_ack_valid scalar_flush}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] dispatch_ready dispatch_entry* lane_ready* commit_* release_*
@@ -53,8 +53,8 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[7] ring_req_ready ri
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[7] ring_req_ready ring_rsp_*}]
 
 # Reset pins
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]] -max 3000 [get_ports core_rst_n]
-set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[1]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[4]$_DFF_P_/CLK}]] -max 3000 [get_ports core_rst_n]
+set_input_delay {*}[list -clock core_clk -reference_pin [get_pins {alloc/status[101].tag_zero[4]$_DFF_P_/CLK}]] -min 0 [get_ports core_rst_n]
 set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]] -max 3000 [get_ports ring_rst_n]
 set_input_delay {*}[list -clock ring_clk -reference_pin [get_pins {ring/port/ring_rsp_rdata[15]$_SDFF_PP0_/CLK}]] -min 0 [get_ports ring_rst_n]
 # Bound each reset pin to one shift period, without clock latency, and drop its hold check: the pin is asynchronous and enters only its own reset synchronizer, and the bound counts the 3000 ps tester delay as well.
