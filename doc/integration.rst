@@ -40,9 +40,9 @@ GDS.
 Clocks and latency
 ------------------
 
-``core_clk`` (1.111 ns) clocks everything but the ring half of the ring port,
-which runs on ``ring_clk`` (5.0 ns), asynchronous to it. Both run at 10 ns in
-the shift mode.
+``core_clk`` (1.000 ns, or 1.111 ns for the 0.9 GHz part) clocks everything but
+the ring half of the ring port, which runs on ``ring_clk`` (5.0 ns),
+asynchronous to it. Both run at 10 ns in the shift mode.
 
 The tree is built from BUFx12 (LVT) and routed on M4 to M7. Each macro clock
 pin (``rclk`` and ``wclk``) has a BUFx12 of its own beside the macro, fed from
@@ -53,24 +53,25 @@ at default width and spacing. A double-spacing rule on the trunk
 off, so the trunk has no shielding or extra spacing against crosstalk.
 
 The latency that you balance against is the insertion delay from the clock
-port to the register and macro clock pins. The views of release 1.1 come
-from run r24's database (``runs/r24-release.rst``), and give
+port to the register and macro clock pins. The views of release 2.0 come
+from run r34's database (``runs/r34-release.rst``), and give
 (``views/vrob_clocks.txt``):
 
 =============  ======  ==============  =========  ===============
 clock          corner  insertion (ps)  mean (ps)  skew (ps)
 =============  ======  ==============  =========  ===============
-``core_clk``   SS      251.6 to 324.1  289.6      72.5
-``core_clk``   TT      187.3 to 241.3  215.6      54.1
-``core_clk``   FF      150.0 to 194.8  173.8      44.7
-``ring_clk``   SS      66.5 to 74.4    70.4       8.0
-``ring_clk``   TT      49.1 to 56.2    52.7       7.0
-``ring_clk``   FF      39.1 to 45.7    42.5       6.6
+``core_clk``   SS      242.7 to 307.5  277.7      64.8
+``core_clk``   TT      178.8 to 230.8  205.3      52.0
+``core_clk``   FF      142.7 to 188.2  164.4      45.5
+``ring_clk``   SS      67.8 to 73.9    70.8       6.1
+``ring_clk``   TT      49.6 to 55.8    52.7       6.2
+``ring_clk``   FF      39.2 to 45.7    42.5       6.4
 =============  ======  ==============  =========  ===============
 
-The macro clock pins arrive 263.7 to 285.1 ps at SS, 14.9 ps earlier than
-the registers on average. The 174 clock gates add a level to the tree, so the
-mean latency is 35.6 ps later at SS than in release 1.0 (254.0 ps, run r22).
+The macro clock pins arrive 253.7 to 288.7 ps at SS, 6.5 ps earlier than
+the registers on average (14.9 ps in release 1.1). The mean latency at SS is
+277.7 ps, against 289.6 ps in release 1.1 (run r24) and 254.0 ps in release
+1.0 (run r22).
 Every figure lies midway between the early and late arrival with 5% OCV.
 ``views/vrob_clocks.txt`` gives the figures of the layout that the views come
 from, at the three corners, with registers and macros apart. The mean is the
@@ -91,29 +92,30 @@ delay of 500 ps means the data reach the pin 500 ps after the edge at that
 register. Before the tree is built, ``at_mean_arrival`` gives ``-clock
 core_clk`` alone, which is the ideal clock.
 Every minimum delay is 0, so your data may change from that edge on, and not
-before it. The registers behind the ports lay within 38.1 ps of the mean at
-SS in release 1.1 (run r24, the sign-off's port skew, at most 55.6 ps),
-against 24.6 ps in release 1.0 (run r22).
+before it. The registers behind the ports lie within 27.7 ps of the mean at
+SS in release 2.0 (run r34, the sign-off's port skew, at most 50 ps), against
+38.1 ps in release 1.1 (run r24) and 24.6 ps in release 1.0 (run r22).
 
 ==================================  ==========  =========  ==========  ========
 ports                               clock       outside    inside      shift
 ==================================  ==========  =========  ==========  ========
-``dispatch_*`` in and out           core_clk    500 ps     581 ps      3000 ps
-``lane_*`` in and out               core_clk    610 ps     471 ps      3000 ps
-``commit_*``, ``release_*`` out     core_clk    450 ps     631 ps      3000 ps
-``store_ack_valid`` in              core_clk    550 ps     531 ps      3000 ps
-``scalar_*`` in and out             core_clk    550 ps     531 ps      3000 ps
+``dispatch_*`` in and out           core_clk    500 ps     470 ps      3000 ps
+``lane_*`` in and out               core_clk    610 ps     360 ps      3000 ps
+``commit_*``, ``release_*`` out     core_clk    450 ps     520 ps      3000 ps
+``store_ack_valid`` in              core_clk    550 ps     420 ps      3000 ps
+``scalar_*`` in and out             core_clk    550 ps     420 ps      3000 ps
 ``ring_*`` in and out               ring_clk    2000 ps    2970 ps     3000 ps
-``scan_in``, ``scan_out`` 0 to 6    core_clk    610 ps     471 ps      3000 ps
+``scan_in``, ``scan_out`` 0 to 6    core_clk    610 ps     360 ps      3000 ps
 ``scan_in[7]``, ``scan_out[7]``     ring_clk    610 ps     4360 ps     3000 ps
 ==================================  ==========  =========  ==========  ========
 
-The inside figure is what the block keeps of the period after 30 ps of setup
-uncertainty. Every port is registered right behind its pin. Each input was
-timed with a ``BUFx4_ASAP7_75t_L`` driving it and each output with 5 fF of
-load, so a weaker driver or a heavier load needs the boundary timed again with
-the models. ``scan_en`` is held at 0 in the functional mode and is a tester
-input with the shift budget in the shift mode.
+The inside figure is what the block keeps of the 1.000 ns period after 30 ps of
+setup uncertainty; at 1.111 ns each ``core_clk`` figure grows by 111 ps. Every
+port is registered right behind its pin. Each input was timed with a
+``BUFx4_ASAP7_75t_L`` driving it and each output with 5 fF of load, so a weaker
+driver or a heavier load needs the boundary timed again with the models.
+``scan_en`` is held at 0 in the functional mode and is a tester input with the
+shift budget in the shift mode.
 
 The flow's SDCs find the reference register through a Tcl procedure that the
 sign-off tool installs. ``make views`` resolves each ``at_mean_arrival`` on
@@ -158,14 +160,14 @@ accept it. The registers are listed in *VROB interface*, Control registers.
 The crossing to ``core_clk`` is a four-phase request and acknowledge
 handshake. The request, acknowledge and each half's in-reset bit pass through
 two-flop synchronizers, and the request and response fields are held stable
-while the handshake reads them. The SDCs bound these paths to 1111 ps without
+while the handshake reads them. The SDCs bound these paths to 1000 ps without
 clock latency and drop their hold checks, so ``ring_clk`` needs no phase or
 frequency relation to ``core_clk``.
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFH``, 8,640 in all). In the functional mode
+Every flop is a scan flop (``SDFH``, 8,380 in all). In the functional mode
 ``scan_en`` is low. In the shift mode ``scan_en`` is high, and both clocks run
 at 100 MHz. The clock gates take ``scan_en`` as their test enable, so every
 flop shifts. ``SDFH`` has only an inverted output, so each flop inverts the
@@ -174,17 +176,17 @@ bit that it passes on.
 =====  ================  =================  ============  ======  =========
 chain  in                out                clock         flops   inverting
 =====  ================  =================  ============  ======  =========
-0      ``scan_in[0]``    ``scan_out[0]``    ``core_clk``  1,222   no
-1      ``scan_in[1]``    ``scan_out[1]``    ``core_clk``  1,222   no
-2      ``scan_in[2]``    ``scan_out[2]``    ``core_clk``  1,222   no
-3      ``scan_in[3]``    ``scan_out[3]``    ``core_clk``  1,223   yes
-4      ``scan_in[4]``    ``scan_out[4]``    ``core_clk``  1,222   no
-5      ``scan_in[5]``    ``scan_out[5]``    ``core_clk``  1,222   no
-6      ``scan_in[6]``    ``scan_out[6]``    ``core_clk``  1,223   yes
+0      ``scan_in[0]``    ``scan_out[0]``    ``core_clk``  1,185   yes
+1      ``scan_in[1]``    ``scan_out[1]``    ``core_clk``  1,185   yes
+2      ``scan_in[2]``    ``scan_out[2]``    ``core_clk``  1,185   yes
+3      ``scan_in[3]``    ``scan_out[3]``    ``core_clk``  1,185   yes
+4      ``scan_in[4]``    ``scan_out[4]``    ``core_clk``  1,185   yes
+5      ``scan_in[5]``    ``scan_out[5]``    ``core_clk``  1,185   yes
+6      ``scan_in[6]``    ``scan_out[6]``    ``core_clk``  1,186   no
 7      ``scan_in[7]``    ``scan_out[7]``    ``ring_clk``  84      no
 =====  ================  =================  ============  ======  =========
 
-The lengths are those of runs r18, r21, r22, r23 and r24, which have the same chain lengths. A chain with an odd number of flops inverts
+The lengths are those of run r34. A chain with an odd number of flops inverts
 from ``scan_in`` to ``scan_out``. Chains 0 to 6 each hold the flops of one
 vertical stripe of the block, west to east, ordered leaf by leaf along the
 clock tree, and a ``BUFx2`` drives each ``scan_out``. No chain ends on the
@@ -235,8 +237,9 @@ nothing across it. Inside, signals are routed on M2 to M7, and M8 and M9 carry
 only power. In the abstract ``VDD``
 and ``VSS`` are the block's M8 and M9 straps, 1.5 um wide at a 5 um pitch for
 each net. At the power
-virus the block draws 25.9 mW, or about 37 mA a rail at 0.7 V (release 1.1,
-run r24, the sign-off's figure; release 1.0 drew 29.2 mW). *VROB power and IR drop* describes the grid and the estimates.
+virus the block draws 28.1 mW, or about 40 mA a rail at 0.7 V (release 2.0,
+run r34, the sign-off's figure at 1.000 ns; release 1.1 drew 25.9 mW at
+1.111 ns). *VROB power and IR drop* describes the grid and the estimates.
 
 The block was signed off with 4 x 2 bumps of 20 um at a 50 um pitch, centred
 on the die, ``VDD`` and ``VSS`` in a checkerboard:
@@ -270,14 +273,14 @@ Known weaknesses
   Double spacing on M4 to M7 took 2.3 times the CPU of the first routing pass,
   and on M5 to M7 1.7 times with a second pass three times slower, so the
   rule is off.
-- The worst drop (1.08% on VDD, 1.17% on VSS at the power virus, run r24)
-  lies in the channels of the macro row, at ``_388_`` and at the ``rclk``
-  buffer of ``payload_high``, with no hot spot.
+- The worst drop (1.07% on VDD, 1.20% on VSS at the power virus, run r34)
+  lies in the channels of the macro row, at the ``wclk`` buffer of
+  ``bank[0].done_bank`` and the ``rclk`` buffer of ``payload_high``.
 - The port budgets give inputs a minimum delay of 0 from the mean clock
-  arrival, so 2,048 hold buffers sit behind the input ports in release 1.1
-  (1,453 in release 1.0). A minimum delay agreed with the driving registers
+  arrival, so 1,708 hold buffers sit behind the input ports in release
+  2.0 (2,048 in release 1.1). A minimum delay agreed with the driving registers
   would remove most of them.
-- The clock gates of release 1.1 put the mean insertion at SS 35.6 ps later
-  than in release 1.0 (289.6 against 254.0 ps), and the port skew at 38.1 ps.
+- The mean insertion at SS is 277.7 ps, with the port skew at 27.7 ps
+  (run r34).
 - The LEF abstract blocks every layer over the whole block, so the top cannot
   route over it, even on M8 and M9 between the block's own straps.

@@ -1,6 +1,11 @@
 VROB power and IR drop
 ======================
 
+This note analyses release 1.1 at 1.111 ns (runs r22 to r24) unless a figure
+names another run. Release 2.0 at 1.000 ns draws 28.09 mW in the power virus,
+with the drop at 1.07% on VDD and 1.20% on VSS (run r34), and its power report
+by group and unit is ``runs/r34/power.txt``.
+
 The VROB draws its power from a grid that runs from the rails on M1 and M2 up
 to a mesh on M8 and M9, fed by eight bumps over the block. The densest
 switching lies in two places: the macro row along the south edge, which draws
@@ -12,11 +17,11 @@ Power at the power virus
 
 The power virus is the bench run ``+test=workload``. Every lane reports in
 every cycle to one even and one odd entry with changing data, dispatch and
-release run at full rate, and every macro is read in every cycle. The
-sign-off simulates it on the final netlist at 1.111 ns, takes the activity of
-at least 95% of the pins (clock pins included) from that simulation, and
-computes power at the typical corner (0.7 V, 25 C) with the extracted
-parasitics.
+release run at full rate, and every macro is read in every cycle. The sign-off
+simulates it on the final netlist at the period of ``core_clk`` (1.000 ns from
+release 2.0, 1.111 ns before), takes the activity of at least 95% of the pins
+(clock pins included) from that simulation, and computes power at the typical
+corner (0.7 V, 25 C) with the extracted parasitics.
 
 ===================  ======  =================  ==================
 group                cells   run r17, sign-off  run r18, final (mW)
@@ -86,18 +91,17 @@ Where the power goes
 --------------------
 
 The sign-off's activity comes from ``+test=workload``, the power virus. Every
-lane reports a group in every cycle to one even and one odd entry, dispatch
-and release run at full rate, and every macro is read in every cycle, so the
-units switch about as often as the design allows. A saving measured under it
-is a saving at the worst-case current, for which the static IR drop and the
-supply are sized. It says less about a typical run, in which most entries
-and lanes sit idle for many cycles. Logic and data-pin power then fall, while
-an ungated clock toggles in every cycle whatever the data do and takes a
-larger share. A change that stops idle clocks is therefore likely to gain at
-least as much under a typical activity, while a change that trims data
-toggles gains less. For example, 1 mW is 6.1% of the block's own power under
-the virus and 8.8% under the long test below. You should judge a change
-under both.
+lane reports a group in every cycle to one even and one odd entry, dispatch and
+release run at full rate, and every macro is read in every cycle, so the units
+switch about as often as the design allows. A saving measured under it is a
+saving at the worst-case current, for which the static IR drop and the supply
+are sized. It says less about a typical run, in which most entries and lanes
+sit idle for many cycles. Logic and data-pin power then fall, while an ungated
+clock toggles in every cycle whatever the data do and takes a larger share. A
+change that stops idle clocks is therefore likely to gain at least as much
+under a typical activity, while a change that trims data toggles gains less.
+For example, 1 mW is 6.1% of the block's own power under the virus and 8.8%
+under the long test below. You should judge a change under both.
 
 ``make power-report`` writes, besides the group and unit tables above, three
 more tables on the same database, parasitics and activity:

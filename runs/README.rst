@@ -46,6 +46,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 `r31-freeze-trials`_        2026-12-26  ae46d24 (trial D1)          5_1 (trials)   +26.0     0          +9.6      0         \-   \-         57,305     \-
 `r32-eco-margin`_           2026-12-26  r27 + eco.tcl of 7901c01    ECO on r27     +13.7     0          +5.2      \-        0    \-         \-         \-
 `r33-routed-freeze`_        2026-12-26  7901c01 (trial D1)          6 + ECO (GDS)  +16.6     0          +4.6      0         0    7,532      57,326     52.6%
+`r34-release`_              2026-12-26  7e0a05e, ECO of 1dcc050     6 + ECO (GDS)  +16.5     0          +4.9      0         0    7,539      57,371     52.6%
 ==========================  ==========  ==========================  =============  ========  =========  ========  ========  ===  =========  =========  ===========
 
 .. _r01-synth: r01-synth.rst
@@ -81,6 +82,7 @@ r19 (in r18's record)       2026-12-24  e0c0892                     5_2 (stopped
 .. _r31-freeze-trials: r31-freeze-trials.rst
 .. _r32-eco-margin: r32-eco-margin.rst
 .. _r33-routed-freeze: r33-routed-freeze.rst
+.. _r34-release: r34-release.rst
 
 The placed design of r09 is shown in ``vrob_placed.png``, with the units in
 OpenROAD's highlight colours and the macro row along the south edge. The

@@ -53,7 +53,8 @@ figure                        r18, old mesh      r21, new mesh
 ============================  =================  =================
 IR drop VDD, worst node       1.59%, ``_535_``   1.28%, ``_535_``
 IR drop VSS, worst node       1.71%, leaf clock  1.22%,
-                              buffer, south-west ``hold7329`` beside
+                              buffer,            ``hold7329``
+                              south-west         beside
                                                  ``bank[0].done_bank``
 hot spots VDD / VSS           9 / 13             2 / 3
 setup func SS / TT / FF       +23.0 / +262.0 /   +22.1 / +260.7 /
@@ -62,7 +63,8 @@ hold func SS / TT / FF (ps)   +12.6 / +9.7 /     +11.9 / +9.5 /
                               +4.0               +4.6
 setup shift SS / TT / FF      +521.7 / +692.9 /  +521.9 / +693.1 /
 (ps)                          +783.5             +783.7
-hold shift SS / TT / FF (ps)  +7.4 / +6.3 / +3.0 +7.1 / +5.2 / +4.1
+hold shift SS / TT / FF (ps)  +7.4 / +6.3 /      +7.1 / +5.2 /
+                              +3.0               +4.1
 scan flops timed, both modes  8,640 of 8,640     8,640 of 8,640
 global route overflow         0                  0
 global route M7 capacity      341,520            341,418

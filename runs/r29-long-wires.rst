@@ -13,7 +13,7 @@ changed, and was judged at global route. None was routed in detail.
 run    setting                                          result against W0
 =====  ===============================================  =============================
 W0     as configured (trial C's own step)               \-
-W1     ``-critical_nets_percentage 10`` added to the     the same guides, byte for
+W1     ``-critical_nets_percentage 10`` added to the    the same guides, byte for
        global-route arguments                           byte, and the same timing
 W2     ``ENABLE_RESISTANCE_AWARE=1``                    see below
 W3     both                                             the same as W2
