@@ -53,8 +53,10 @@ signoff/vrob.toml --record`` on 9d52a71 with ``SIGNOFF PASS`` and every project
 check of ``make signoff`` passing, and ``signoff run signoff/vrob.toml
 --release`` on 9f5d881 with ``SIGNOFF PASS`` (31 checks pass, three have
 nothing to judge). No RTL, constraint or flow step before the ECO changed
-between 7e0a05e and 9f5d881, but ``make signoff`` was not run in one piece on
-the release commit.
+between 7e0a05e and 9f5d881. A repeat of ``make signoff`` in one piece from a
+clean clone of 9f5d881 built the same routed and final netlist and DEF byte for
+byte and the same views, and its sign-off ended with ``SIGNOFF PASS`` (record
+19 of 19).
 
 Changes
 ~~~~~~~
@@ -115,8 +117,8 @@ Open
 
 - The block's own power is above release 1.1's, of which 11% is the clock
   rate (review row R2 gives the rest).
-- ``make signoff`` in one piece on the release commit was not run for the
-  release.
+- The project checks after the sign-off of the repeat in one piece were not
+  waited for; those of the release's own sign-off all passed.
 - The lock holds no bench, so the bench of release 2.0 is the committed one.
 
 Release 1.1

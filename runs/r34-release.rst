@@ -23,9 +23,8 @@ checkouts, all at 8 threads:
    --release`` run with its own output folder.
 
 Between 7e0a05e and 9f5d881 no RTL, constraint or flow step before the ECO
-changed, so the routed database is the one that ``make signoff`` builds at
-9f5d881 (``NUM_CORES`` is 8 there). The whole of ``make signoff`` was not run
-in one piece on the release commit.
+changed, and ``NUM_CORES`` is 8 there. The repeat of ``make signoff`` in one
+piece on 9f5d881 below built the same databases byte for byte.
 
 Flow
 ----
@@ -152,5 +151,16 @@ At 1.111 ns (``make timing-families FAMILY_PERIOD_PS=1111`` on the record
 run's database) setup at SS is +127.5 ps on ``core_clk`` paths and +40.8 ps on
 the paths bound by ``set_max_delay``, which keep their 1000 ps.
 
-Not run: ``make signoff`` in one piece on 9f5d881, and the ``--seed`` draws
-of the DRC windows.
+Repeat in one piece
+-------------------
+
+After the release, ``make signoff`` ran in one piece from a clean clone of
+9f5d881 at 8 threads, from 16:08. Its routed netlist and DEF, and after the
+ECO (two rounds, the same net split, +16.5 ps) its final netlist and DEF,
+equal r34's byte for byte, and ``make views`` wrote the nine committed views
+unchanged (the uncommitted GDS and SPEF differ). Its sign-off ended at 18:05
+with ``SIGNOFF PASS`` (30 pass; lock had nothing to judge, since that clone
+has no locked limits beside it; rebuilt 9 of 9, record 19 of 19). Its
+project checks after the sign-off were not waited for.
+
+Not run: the ``--seed`` draws of the DRC windows.

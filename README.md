@@ -26,10 +26,12 @@ in a second clone, then `signoff run signoff/vrob.toml --record` on 9d52a71
 ended with **SIGNOFF PASS** (30 checks pass, four have nothing to judge) with
 every project check of `make signoff` passing, and `signoff run
 signoff/vrob.toml --release` on 9f5d881 then ended with **SIGNOFF PASS** (31
-checks pass, three have nothing to judge). No input of the flow before the ECO
-changed between 7e0a05e and 9f5d881, and the ECO script is the same, but `make
-signoff` was not run in one piece on 9f5d881 for this release. The commits
-after 9f5d881 change only documents and the run record.
+checks pass, three have nothing to judge). A repeat of `make signoff` in one
+piece from a clean clone of 9f5d881 at 8 threads, after the release, built the
+same routed and final netlist and DEF byte for byte and the same committed
+views, and its sign-off ended with **SIGNOFF PASS** (30 pass, with lock,
+frozen, antenna and levels having nothing to judge there, record 19 of 19). The
+commits after 9f5d881 change only documents and the run record.
 
 **Known fault in releases 1.0 and 1.1, mended in release 2.0.** Both can give
 out an entry whose old tags are still being returned. When the unit is full
@@ -126,11 +128,14 @@ Closed for release 2.0, each with its run record:
 
 Open:
 - The block's own power at 1.000 ns is 15.19 mW, 16.7% above release 1.1's
-  13.02 mW at 1.111 ns (`runs/r34/power.txt`); 11% is the clock rate, and the rest is mostly the lane's second row, which
-  loads in every cycle of the virus (review row R2).
-- `make signoff` was not run in one piece on the release commit: r34 ran the
-  flow at 7e0a05e and the ECO at 1dcc050 on the same routed database, and the
-  sign-off at 9d52a71 and 9f5d881 (`runs/r34-release.rst`).
+  13.02 mW at 1.111 ns (`runs/r34/power.txt`); 11% is the clock rate, and the
+  rest is mostly the lane's second row, which loads in every cycle of the
+  virus (review row R2).
+- The release's own runs were not one `make signoff`: r34 ran the flow at
+  7e0a05e, the ECO at 1dcc050 and the sign-off at 9d52a71 and 9f5d881. The
+  repeat in one piece on 9f5d881 matched them byte for byte and passed its
+  sign-off, but its project checks after the sign-off were not waited for
+  (`runs/r34-release.rst`).
 - The lock holds no bench, so the bench of release 2.0 is the committed one
   and not a locked copy.
 - The clock trunk has no non-default rule. r18's rule stalled the router
