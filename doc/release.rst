@@ -55,8 +55,8 @@ check of ``make signoff`` passing, and ``signoff run signoff/vrob.toml
 nothing to judge). No RTL, constraint or flow step before the ECO changed
 between 7e0a05e and 9f5d881. A repeat of ``make signoff`` in one piece from a
 clean clone of 9f5d881 built the same routed and final netlist and DEF byte for
-byte and the same views, and its sign-off ended with ``SIGNOFF PASS`` (record
-19 of 19).
+byte and the same views, and its sign-off ended with ``SIGNOFF PASS`` (record 19 of 19), with every project
+check passing.
 
 Changes
 ~~~~~~~
@@ -117,8 +117,8 @@ Open
 
 - The block's own power is above release 1.1's, of which 11% is the clock
   rate (review row R2 gives the rest).
-- The project checks after the sign-off of the repeat in one piece were not
-  waited for; those of the release's own sign-off all passed.
+- The release's own runs were not one ``make signoff``; the repeat in one
+  piece ran after the release.
 - The lock holds no bench, so the bench of release 2.0 is the committed one.
 
 Release 1.1

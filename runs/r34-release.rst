@@ -160,7 +160,7 @@ ECO (two rounds, the same net split, +16.5 ps) its final netlist and DEF,
 equal r34's byte for byte, and ``make views`` wrote the nine committed views
 unchanged (the uncommitted GDS and SPEF differ). Its sign-off ended at 18:05
 with ``SIGNOFF PASS`` (30 pass; lock had nothing to judge, since that clone
-has no locked limits beside it; rebuilt 9 of 9, record 19 of 19). Its
-project checks after the sign-off were not waited for.
+has no locked limits beside it; rebuilt 9 of 9, record 19 of 19). ``make signoff`` then ran the project's checks and exited with status 0 at
+18:25, every one passing.
 
 Not run: the ``--seed`` draws of the DRC windows.
