@@ -200,9 +200,8 @@ Clock gates (``ICGx1``, test enable on ``scan_en``) gate the window rows, the
 per-entry status and idle pipeline stages. Each macro clock pin (``rclk`` and
 ``wclk``) has a clock buffer of its own beside the macro, fed from the net one
 level above the nearest leaf buffer of the flops (``VROB_MACRO_CLOCK_LEVELS``,
-default 1). The macros are therefore clocked early on purpose, by about 15 ps
-at SS in release 1.1 (*VROB integration*, Clocks and latency), which covers
-most of the hold that every macro input needs.
+default 1). The macros are therefore clocked early on purpose (*VROB
+integration*, Clocks and latency, gives by how much).
 
 Each reset pin feeds a two-flop chain in its own domain, and the chain's output
 is used as a synchronous reset. Scan flops in ASAP7 have no asynchronous reset,
@@ -259,8 +258,8 @@ from ``rclk`` to ``rdata_out`` at every slew and load, at the typical corner
 only. With the 10% macro derate this is 218 x 1.10 = 239.8 ps, taken as
 240 ps, which leaves 970 - 240 = 730 ps from the read clock to a register. The
 730 ps assume no skew between the macro and register clocks; the macros'
-early clock (Clocks, resets and test) adds about 15 ps to a read path and
-takes as much from a path into a macro. The figures do not include the capture
+early clock (Clocks, resets and test) lengthens a read path and shortens a
+path into a macro by as much. The figures do not include the capture
 flop's setup time or the 5% OCV, which static timing adds.
 
 ==========================  ==========  ===========================================
